@@ -43,7 +43,7 @@ place: pdn
 # LATER STAGES
 cts: place
 	$(STAGE) $(BUILD)/5_cts.odb $(BUILD)/logs/5_cts.log \
-	  $(OPEN) flow/$(LEVEL)/closure.tcl $(BUILD)/4_place.odb flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(TILE_CLOCK) \
+	  $(OPEN) flow/$(LEVEL)/closure.tcl $(BUILD)/4_place.odb flow/cts.tcl flow/clock_trunk.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(TILE_CLOCK) \
 	  -- $(OPENROAD) flow/cts.tcl
 
 # Global route, repair against its parasitics, and fill

@@ -12,7 +12,12 @@ set_dont_use [lsearch -all -inline -not $dont_use SDF*]
 # The tree is routed on M4 to M6, whose resistance is far below the platform's default clock estimate
 set_wire_rc -clock -layer M5
 
-# LEVEL HOOK: what the level does to the clock net before the tree is built
+# The first Vt flavour gives the clock buffers
+set flavour [lindex $vt_flavours 0]
+
+# LEVEL HOOK: what the level does to the clock net before the tree is built. A level that builds
+# its own tree there sets own_clock_tree, and the tree builder is not run; one that builds part of
+# it names in cts_clock_nets the nets from which the tree builder starts.
 set clock_pre_cts {}
 set clock_post_cts {}
 if {[file exists flow/$level/cts.tcl]} {
@@ -21,16 +26,17 @@ if {[file exists flow/$level/cts.tcl]} {
 eval $clock_pre_cts
 
 # TREE
-# The first Vt flavour gives the clock buffers
-set flavour [lindex $vt_flavours 0]
-set buffers [lmap drive {4 8 12} {format BUFx%d_ASAP7_75t_%s $drive $flavour}]
-clock_tree_synthesis \
-  -root_buf [lindex $buffers end] \
-  -buf_list $buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -balance_levels
+if {![info exists own_clock_tree]} {
+  set buffers [lmap drive {4 8 12} {format BUFx%d_ASAP7_75t_%s $drive $flavour}]
+  clock_tree_synthesis \
+    -root_buf [lindex $buffers end] \
+    -buf_list $buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -balance_levels \
+    {*}[expr {[info exists cts_clock_nets] ? [list -clk_nets $cts_clock_nets] : {}}]
+}
 eval $clock_post_cts
 set_propagated_clock [all_clocks]
 repair_clock_nets

@@ -22,9 +22,19 @@ global_route -congestion_iterations 50 -verbose \
 # Repair against the routed estimate. Slew and load first: routed wires are longer than the
 # placement's estimate, and the first full pass met slews of 0.8 ns on long nets that it never
 # repaired (the scan enable's branches among them). Then setup, and hold as after the tree.
+# A level whose extracted timing reads worse than this estimate sets route_setup_margin (ps), and
+# slew_margin (percent of the slew and capacitance limits) for its extracted slews; the latter's
+# repair is repair_design_scan_free's, with the margins.
 estimate_parasitics -global_routing
-repair_design_scan_free
-repair_timing -setup -setup_margin $setup_margin
+if {[info exists slew_margin]} {
+  set scan_controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $scan_controls
+  repair_design {*}[wire_length_option] -slew_margin $slew_margin -cap_margin $slew_margin
+  set_case_analysis 0 $scan_controls
+} else {
+  repair_design_scan_free
+}
+repair_timing -setup -setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $setup_margin}]
 set hold_buffer_percent [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
 repair_hold $hold_margin $hold_buffer_percent
 detailed_placement

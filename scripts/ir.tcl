@@ -100,8 +100,8 @@ if {$level eq "rxe_cluster"} {
 }
 
 # TIMING AND PARASITICS
-# The clock tree builder names its buffers clkbuf_*
-set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+# The tree builder names its buffers clkbuf_*, the tile's own tree clock_trunk_*
+set ::clock_tree_built [expr {[llength [get_cells -quiet {clkbuf_* clock_trunk_*}]] > 0}]
 read_sdc $sdc_func
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -1,10 +1,13 @@
 # Settings of the clock tree, routing and repair stages, which the earlier stages do not read
 
-# CLOCK TREE
-# The first full pass (20 sinks within 40 um) read 144 ps of clock slew at TT on the swap bus's
-# capture registers, against 60: smaller leaf clusters, as in the tile
-set cts_cluster_size 16
-set cts_cluster_diameter 20
+# CLOCK TREE (the level's own: trunk, column buffers, region taps, gate stage and leaves)
+# Rows of the spine's regions, um; the columns lie under the tiles
+set spine_row_height 24.0
+# Registers under one leaf buffer at most, and the most that they span on either axis, um
+set leaf_size 20
+set leaf_diameter 12
+# Leaf buffers under one gate-stage buffer of the ungated registers at most
+set gate_fanout 6
 
 # TIMING REPAIR, ps
 set setup_margin 10
@@ -20,6 +23,9 @@ set route_adjustments {M2-M7 0.15}
 # Delay of one balance buffer at SS, ps, and the most buffers in front of one tile's clock pin
 set balance_step 25.0
 set balance_limit 12
+# The most buffers in front of one column's buffer. The tile's registers are six stages from its
+# pin, the spine's four from their column buffer; one buffer there adds about 15 to 25 ps at SS.
+set spine_balance_limit 32
 
 # SRAM CLOCKS
 # How much earlier than its earliest launching register an SRAM is clocked at FF, ps, and the

@@ -1,13 +1,26 @@
 # Settings of the clock tree, routing and repair stages, which the earlier stages do not read
 
-# CLOCK TREE
-# The first full pass (20 sinks within 40 um) left a gated leaf net 110 um long, whose far pins
-# read 107 ps of slew at TT against 60
-set cts_cluster_size 16
-set cts_cluster_diameter 20
+# CLOCK TREE (the level's own: trunk, taps, gate stage and leaves)
+# Bands along the tile, each with its tap on the trunk. With 8 bands of 25 um (a trial run on
+# this flow), the taps drove up to 76 fF of extracted load and their gates' clock pins read up
+# to 137 ps of slew at SS; the bands' taps differed by up to 70 ps, the worst setup path's skew.
+set trunk_bands 16
+# Registers under one leaf buffer at most, and the most that they span on either axis, um
+set leaf_size 20
+set leaf_diameter 12
+# Leaf buffers under one gate-stage buffer of the ungated registers at most
+set gate_fanout 6
 
 # TIMING REPAIR, ps
 set setup_margin 10
+# Setup margin of the repair against the global route's estimate: in a trial run of this tree the
+# repair met 10 ps of slack on that estimate, and the extracted layout read -102 ps, on the context
+# bits' long paths
+set route_setup_margin 80
+# Slew margin of that repair, percent: the trial run's sign-off read 546 pins over the 320 ps limit
+# at SS (up to 508 ps, on the clock gates' scan enables) after the repair met the limit on the
+# estimate
+set slew_margin 25
 # Flat timing reads hold inside a block a few ps worse than the block alone
 set hold_margin 15
 
