@@ -16,16 +16,16 @@ rxe_cluster,timed_endpoints,31601
 rxe_cluster,wire_length_um,950743
 rxe_tile,bench_cycles,10029
 rxe_tile,bench_stream_bytes_per_kcycle,7017
-rxe_tile,cell_area_um2,4893.03
+rxe_tile,cell_area_um2,4795.67
 rxe_tile,core_area_um2,7533.56
 rxe_tile,die_area_um2,8048.87
 rxe_tile,excepted_endpoints,0
 rxe_tile,exceptions,4
-rxe_tile,hold_slack_ns,0.008783
+rxe_tile,hold_slack_ns,0.011388
 rxe_tile,period_ns,1
-rxe_tile,power_mw,7.0498
-rxe_tile,setup_slack_ns,-0.115503
+rxe_tile,power_mw,6.10441
+rxe_tile,setup_slack_ns,-0.063127
 rxe_tile,synth_cells,26772
 rxe_tile,tile_aspect,5
-rxe_tile,timed_endpoints,22098
-rxe_tile,wire_length_um,337082
+rxe_tile,timed_endpoints,22328
+rxe_tile,wire_length_um,331034
