@@ -186,3 +186,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 473 router markers after iteration 5; 62 drc, 38 lvs shorts
      - 5,899 (sign-off)
      - fourth_pass.rst
+   * - tile-third-pass
+     - bdf29ee, THREADS=12; the own trunk tree
+     - tile, 128
+     - GDS, views, complete sign-off run
+     - -63.1 (flow and sign-off)
+     - -204.1
+     - +11.4
+     - 0 (global route)
+     - 60 router markers after iteration 6; sign-off: 60 markers, 2 drc, 9 lvs shorts
+     - 4,795.7 (sign-off; 31,900 cells, 2,213 of them HB hold cells)
+     - fifth_pass.rst
+   * - cluster-fifth-pass
+     - bdf29ee, THREADS=12, tile views of tile-third-pass; the own trunk tree
+     - cluster, 128
+     - GDS, complete sign-off run
+     - -23.0 (flow, extracted, and sign-off, func)
+     - -170.0
+     - +7.6 (flow); func passes (sign-off)
+     - 0 (global route)
+     - 332 router markers after iteration 5; sign-off: 320 markers, 67 drc, 29 lvs shorts
+     - 5,664.5 (sign-off)
+     - fifth_pass.rst

@@ -42,8 +42,37 @@ module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
   end
 endmodule
 
-// CLOCK GATE
+// CLOCK GATES
+// The clock tree gives a gate with more leaf buffers a stronger cell of its kind (x2, x3)
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg enable_latch;
