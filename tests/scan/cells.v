@@ -43,7 +43,8 @@ module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
 endmodule
 
 // CLOCK GATES
-// The clock tree gives a gate with more leaf buffers a stronger cell of its kind (x2, x3)
+// The clock tree gives a gate with more leaf buffers a stronger cell of its kind (x2, x3), with
+// the same function
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
@@ -61,29 +62,15 @@ endmodule
 module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
-  reg enable_latch;
 
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enable_latch <= ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_R u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
 
 module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
-  reg enable_latch;
 
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enable_latch <= ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_R u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
 
 // RESET SYNCHRONIZER FLOP
