@@ -208,8 +208,13 @@ balance read placement parasitics.
 What the next pass acts on
 --------------------------
 
-- Balance per region rather than per column, against the extracted spread of 515 to 716 ps, so
-  that the port registers come within 50 ps of the mean.
+- The SRAMs' clock pins join the column nets after the balance. A dry run of the clock stage
+  (this session, scratch, on this pass's placement, with a per-tap balance and the spine's clock
+  gates at the second drive) read every tap within 14 ps of its tile's registers before the SRAMs
+  joined, and the taps of columns 5 to 7 from 94 to 164 ps late after it, where the SRAMs hang on
+  the columns' delay buffers. Each SRAM's clock pin behind a buffer of its own, or the balance
+  after the SRAMs join, should bring the spine's spread (515 to 716 ps at SS here) and the port
+  registers within 50 ps of the mean.
 - Tile 2's feed: its cells fill the 20 by 20 um window that holds most markers at every pass.
 - The tile's router patch beside the corridor's west strap pair, and a wire-length bound for the
   tile's repair after global routing, where a test-enable net reaches 128 um.
