@@ -32,6 +32,8 @@ set spine_balance_limit 32
 # window below that in which its tree net is chosen
 set sram_clock_lead 40.0
 set sram_clock_window 40.0
+# Delay at FF of the buffer that drives each SRAM's clock pin, ps
+set sram_buffer_delay 25.0
 
 # Hold buffers at most, as a share of the instances
 set hold_buffer_percent 30

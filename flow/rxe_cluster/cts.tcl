@@ -151,9 +151,12 @@ proc ungated {inst} {
 
 # BALANCE
 # Each tile's registers are clocked its own mean insertion after its clock pin, which its final run
-# reports. Once the tree is built, buffers go in front of each column's buffer until the mean
-# arrival at SS of the column's registers is within half a buffer's delay of its tile's registers,
-# then in front of a tile's pin where its registers are still early by more than that.
+# reports. Once the tree is built, buffers go in front of each column's buffer until the latest of
+# its regions' taps clocks its registers, on mean at SS, within half a buffer's delay of its tile's
+# registers; then in front of each earlier tap until its registers are as near; then in front of a
+# tile's pin where its registers are still early by more than that against the column's mean. Run
+# cluster-fifth-pass balanced the columns' means only, and its spine registers spread from 515 to
+# 716 ps at SS, with 104 of its 328 port registers over 50 ps from the mean.
 set tile_arrival [dict create]
 set file [open build/rxe_tile/reports/final_clock.txt]
 foreach line [split [read $file] \n] {
@@ -192,18 +195,51 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+# Buffers in front of each tap whose registers' mean arrival at SS is early of the target by more
+# than half a buffer's delay
+proc delay_early_taps {taps tap_registers target file} {
+  foreach tap $taps registers $tap_registers {
+    set added 0
+    while 1 {
+      set early [expr {$target - [mean_arrival $registers]}]
+      if {$early < $::balance_step / 2.0 || $added >= $::spine_balance_limit} {
+        break
+      }
+      set name "clock_tap_delay_[$tap getName]_[clock_tap_delays $tap]"
+      insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins [$tap getName]/A] -buffer_name $name -net_name ${name}_net
+      estimate_parasitics -placement
+      incr added
+    }
+    puts $file "  [$tap getName]: [llength $registers] registers, $added buffers, [format %.1f [expr {-$early}]] ps from the tile's registers"
+  }
+}
+# The delay buffers already in front of a tap
+proc clock_tap_delays {tap} {
+  llength [get_cells -quiet clock_tap_delay_[$tap getName]_*]
+}
 set clock_post_cts {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  # A clock gate of the weakest drive read up to 163 ps of slew at its leaves in run
+  # cluster-fifth-pass: the spine's gates take at least the second drive
+  foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx1} [[$inst getMaster] getName] ICGx2]]
+    }
+  }
+  estimate_parasitics -placement
+  set column_targets [dict create]
   set file [open $build/reports/cts_tile_balance.txt w]
   foreach pin $tile_clocks buffer $column_buffers {
     set tile [[$pin getInst] getName]
     set tile_pin [get_pins $tile/$clock_port]
-    set registers [column_registers $buffer]
+    set target [expr {[get_property $tile_pin arrival_max_rise] + [dict get $tile_arrival SS]}]
+    set taps [lmap iterm [net_loads [[$buffer findITerm Y] getNet]] {$iterm getInst}]
+    set tap_registers [lmap tap $taps {column_registers $tap}]
     set added 0
     while 1 {
-      set late [expr {[get_property $tile_pin arrival_max_rise] + [dict get $tile_arrival SS] - [mean_arrival $registers]}]
-      if {$late < $balance_step / 2.0 || $added >= $spine_balance_limit} {
+      set latest [tcl::mathfunc::max {*}[lmap registers $tap_registers {mean_arrival $registers}]]
+      if {$target - $latest < $balance_step / 2.0 || $added >= $spine_balance_limit} {
         break
       }
       set name "clock_column_delay_[$buffer getName]_$added"
@@ -211,6 +247,10 @@ set clock_post_cts {
       estimate_parasitics -placement
       incr added
     }
+    puts $file "[$buffer getName]: $added buffers, latest tap [format %.1f [expr {$latest - $target}]] ps from the tile's registers"
+    delay_early_taps $taps $tap_registers $target $file
+    dict set column_targets [$buffer getName] [list $taps $tap_registers $target]
+    set registers [concat {*}$tap_registers]
     set tile_added 0
     while 1 {
       set early [expr {[mean_arrival $registers] - [get_property $tile_pin arrival_max_rise] - [dict get $tile_arrival SS]}]
@@ -222,16 +262,18 @@ set clock_post_cts {
       estimate_parasitics -placement
       incr tile_added
     }
-    puts $file "[$buffer getName]: [llength $registers] registers, $added buffers; $tile: $tile_added buffers; tile registers [format %.1f [expr {-$early}]] ps from the column's mean"
+    puts $file "$tile: $tile_added buffers; its registers [format %.1f [expr {-$early}]] ps from the column's mean"
   }
   close $file
 }
 
 # Each SRAM needs its clock well before the registers that launch its inputs, to leave its 50 ps of
-# hold. Once the tree is built, its pin goes on the net of the column buffer or column delay buffer,
-# among those whose earliest arrival lies up to a window before that target, that stands nearest to
-# the pin. A dry run that let the SRAMs join the region taps' nets put two class tables 60 um from
-# their tap, whose clock gates then read 120 ps of slew at SS.
+# hold. Once the tree is built, a buffer of its own drives its pin from the net of the column buffer
+# or column delay buffer, among those whose earliest arrival lies up to a window before that target
+# less the buffer's delay, that stands nearest to the pin; the buffer stands by that net's driver.
+# A dry run that let the SRAMs join the region taps' nets put two class tables 60 um from their
+# tap, whose clock gates then read 120 ps of slew at SS; with the pins on the column nets
+# themselves, the taps of columns 5 to 7 read 94 to 164 ps late once the SRAMs joined.
 append clock_post_cts {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -245,6 +287,7 @@ append clock_post_cts {
     }
   }
   set file [open $build/reports/cts_sram_clocks.txt w]
+  set sram_buffers {}
   foreach pin $sram_clocks {
     set inst [$pin getInst]
     set launch {}
@@ -253,7 +296,7 @@ append clock_post_cts {
         lappend launch [get_property $start arrival_min_rise]
       }
     }
-    set target [expr {[tcl::mathfunc::min {*}$launch] - $sram_clock_lead}]
+    set target [expr {[tcl::mathfunc::min {*}$launch] - $sram_clock_lead - $sram_buffer_delay}]
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -265,17 +308,31 @@ append clock_post_cts {
       }
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $net $arrival]
+        set best [list $distance $net $arrival $cx $cy]
       }
     }
     if {$best eq {}} {
       error "no clock tree net within $sram_clock_window ps before [format %.1f $target] ps for [$inst getName]"
     }
-    $pin connect [lindex $best 1]
+    set buffer [tree_buffer $block "clock_sram_[llength [get_cells -quiet clock_sram_*]]" \
+      [[ord::get_db] findMaster $balance_buffer] {*}[lrange $best 3 4] [list $pin]]
+    [$buffer findITerm A] connect [lindex $best 1]
+    lappend sram_buffers [list $inst [tcl::mathfunc::min {*}$launch]]
     puts $file "[$inst getName]: launch [format %.1f [tcl::mathfunc::min {*}$launch]] ps, net [[lindex $best 1] getName] at [format %.1f [lindex $best 2]] ps, [format %.1f [expr {double([lindex $best 0]) / $micron}]] um away"
   }
-  close $file
   # The pins joined the tree's nets after the last estimate
   estimate_parasitics -placement
+  foreach entry $sram_buffers {
+    lassign $entry inst launch
+    puts $file "[$inst getName]: clocked at [format %.1f [get_property [get_pins [$inst getName]/clk] arrival_min_rise]] ps, [format %.1f [expr {$launch - [get_property [get_pins [$inst getName]/clk] arrival_min_rise]}]] ps before its earliest launching register"
+  }
+  close $file
+  # The SRAMs' clock pins load the column nets: taps that now read early take more buffers
+  set file [open $build/reports/cts_tile_balance.txt a]
+  puts $file "after the SRAMs joined:"
+  dict for {column entry} $column_targets {
+    delay_early_taps {*}$entry $file
+  }
+  close $file
 }
 
