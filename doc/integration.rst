@@ -10,9 +10,9 @@ Clock
 ``clk`` enters at the centre of the cluster's south edge. The port budgets of the cluster count
 from the mean clock arrival at its registers, so the chip's tree must deliver the parser's and
 the result queue's clocks with the same insertion delay as the cluster's mean. In the fifth routed
-cluster (run cluster-fifth-pass, with its own trunk along the channel band) that mean is 576.8 ps
-at SS and 351.1 ps at FF (``make measure``, functional mode); it is not final (672.4 ps at SS in
-run cluster-fourth-pass, with the tree builder's tree).
+cluster (run cluster-sixth-pass, with its own trunk along the channel band) that mean is 511.4 ps
+at SS and 311.1 ps at FF (``make measure``, functional mode); it is not final (576.8 ps at SS in
+run cluster-fifth-pass, 672.4 ps in run cluster-fourth-pass with the tree builder's tree).
 
 Ports
 -----

@@ -208,3 +208,14 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 332 router markers after iteration 5; sign-off: 320 markers, 67 drc, 29 lvs shorts
      - 5,664.5 (sign-off)
      - fifth_pass.rst
+   * - cluster-sixth-pass
+     - f288891, THREADS=12, tile views of tile-third-pass; taps balanced, SRAM clock buffers
+     - cluster, 128
+     - GDS, complete sign-off run
+     - -27.2 (flow, extracted, and sign-off, func)
+     - -440.6
+     - -5.5 (flow); func passes (sign-off)
+     - 0 (global route)
+     - 390 router markers after iteration 5; sign-off: 379 markers, 62 drc, 31 lvs shorts
+     - 5,635.8 (sign-off)
+     - sixth_pass.rst

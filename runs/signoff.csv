@@ -1,19 +1,19 @@
 name,figure,value
 rxe_cluster,bench_cycles,10029
 rxe_cluster,bench_stream_bytes_per_kcycle,7017
-rxe_cluster,cell_area_um2,5664.49
+rxe_cluster,cell_area_um2,5635.77
 rxe_cluster,core_area_um2,123998
 rxe_cluster,die_area_um2,127059
 rxe_cluster,excepted_endpoints,6
 rxe_cluster,exceptions,6
-rxe_cluster,hold_slack_ns,-0.011633
+rxe_cluster,hold_slack_ns,-0.068334
 rxe_cluster,max_delays_ns,1
 rxe_cluster,period_ns,1
-rxe_cluster,power_mw,180.73
-rxe_cluster,setup_slack_ns,-0.396004
+rxe_cluster,power_mw,180.756
+rxe_cluster,setup_slack_ns,-0.384388
 rxe_cluster,synth_cells,23886
 rxe_cluster,timed_endpoints,31741
-rxe_cluster,wire_length_um,945286
+rxe_cluster,wire_length_um,947932
 rxe_tile,bench_cycles,10029
 rxe_tile,bench_stream_bytes_per_kcycle,7017
 rxe_tile,cell_area_um2,4795.67
