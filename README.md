@@ -72,7 +72,9 @@ early, so drc and lvs fail on its markers and shorts: a patch of context-bit log
 tile 2's feed at the cluster); setup at both levels and the shift-mode reset paths at the cluster;
 the slews on long nets; the cluster's VSS drop at the workload's power; the tile's IR drop at 1.25
 times the own estimate; the tile's size; the top's insertion, 512.3 ps against the plan's 250 ps,
-since the tile's own insertion (331.8 ps) and the trunk to its pin (about 200 ps) set the spine's.
+since the tile's own insertion (331.8 ps) and the trunk to its pin (about 200 ps) set the spine's;
+and the plan's 30 ps bound on the port registers' distance from the mean (tile 40.6 ps, cluster
+45.1 ps), which sign-off's bound of 50 ps does not hold, so it has no row in `signoff/pending`.
 Nothing is signed off.
 
 RTL freeze: the RTL is frozen at commit 1284a3f (the cluster's scan chains run through the tile
