@@ -53,3 +53,11 @@ output_ns = [0.0, 0.5]
 [[goal]]
 figure = "bench_stream_bytes_per_kcycle"
 min = 6250
+
+# Outline at RTL freeze: eight tiles of the frozen outline in one row with their
+# channels, over the spine (feed band, channel band, store row): 356.0 x 356.9 um
+# (127,059 um2); within 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 125800
+max = 128300

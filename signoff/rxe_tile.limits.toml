@@ -35,3 +35,10 @@ figure = "tile_aspect"
 value = "die_height_um / die_width_um"
 min = 4.75
 max = 5.25
+
+# Outline at RTL freeze: 54% starting utilization of the frozen synthesized and
+# scan-replaced cells gives a die of 40.12 x 200.61 um (8,049 um2); within 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 7970
+max = 8130
