@@ -54,7 +54,7 @@ groute: cts
 
 route: groute
 	$(STAGE) $(BUILD)/6_route.odb $(BUILD)/logs/6_route.log \
-	  $(OPEN) flow/$(LEVEL)/closure.tcl $(BUILD)/6_groute.odb flow/droute.tcl $(wildcard flow/$(LEVEL)/droute.tcl) \
+	  $(OPEN) flow/$(LEVEL)/closure.tcl $(BUILD)/6_groute.odb flow/droute.tcl \
 	  -- $(OPENROAD) flow/droute.tcl
 
 # The final database, DEF, netlist and SPEF, and the timing reports on extracted parasitics

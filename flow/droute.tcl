@@ -10,15 +10,13 @@ set reports $build/reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # DETAILED ROUTE
-# A level may stop the router after fewer iterations, with the markers left in its report
-set droute_end_iter 64
-if {[file exists flow/$level/droute.tcl]} {
-  source flow/$level/droute.tcl
-}
+# The router runs until no marker is left or its 64 iterations end. Runs stopped after six or seven
+# iterations (tile-third-pass, cluster-sixth-pass) left 60 and 390 markers, though the later
+# iterations took under a minute each on the tile.
 set_thread_count $threads
 detailed_route \
   -output_drc $reports/route_drc.rpt \
-  -droute_end_iter $droute_end_iter \
+  -droute_end_iter 64 \
   -verbose 1
 
 # The database and DEF are written before extraction

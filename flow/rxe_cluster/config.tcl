@@ -58,6 +58,8 @@ set place_density 0.6
 set max_wire_length 150
 
 # POWER
+# Gap between the core grid's straps and a tile, um
+set tile_supply_halo 1.0
 set bump_pitch 50.0
 set bump_size 16.0
 

@@ -66,8 +66,11 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # TILES
-# A tile's supply pins are its M6 straps, which the M7 straps cross
-define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
+# A tile's supply pins are its M6 straps, which the M7 straps cross. The core grid stops a halo short
+# of the tiles: its M5 straps ended at the tile edge beside the tile's M5 pins, with 94 router
+# markers and shorts between them and the signal wires into those pins in run cluster-sixth-pass.
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE \
+  -halo [list $tile_supply_halo $tile_supply_halo $tile_supply_halo $tile_supply_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMS

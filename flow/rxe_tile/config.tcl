@@ -33,6 +33,9 @@ set unit_fanout_limit 16
 
 # PLACEMENT
 set place_density 0.70
+# Wires longer than this are buffered: with no bound, a repair buffer drove the image words' clock
+# gates' test enables over 128 um, with 0.576 ns of slew at SS in run tile-third-pass
+set max_wire_length 80
 
 # SCAN
 set scan_chains 4
