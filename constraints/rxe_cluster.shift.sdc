@@ -31,3 +31,9 @@ set_input_delay {*}$outside -max 2500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# RESET
+# The test protocol holds rst_n high through scan shift, so the reset synchronizer's asynchronous
+# pins never change while the chains shift, and their recovery and removal checks are not timed in
+# this mode. The synchronizer is not scanned, and the bypass from rst_n into the logic stays timed.
+set_false_path -from [get_ports rst_n] -to [get_pins {u_reset_sync.u_first/RESETN u_reset_sync.u_second/SETN}]

@@ -70,7 +70,8 @@ First review
      - ``rst_n`` falls during a cycle with a handshake, and the beat is dropped by the reset
        ingress register. The plan also named a flop that the library lacks.
      - ``s_axis_tready`` and ``m_rpt_valid`` are ANDed with the synchronizer output; the
-       synchronizer uses ``DFFASRHQNx1``.
+       synchronizer uses ``DFFASRHQNx1``. The gates were moved to a register by case 5 of the
+       second reading.
      - ``reset`` run: reset in every phase of a transfer, minimum length from a random start
    * - L5
      - medium
@@ -149,6 +150,23 @@ Second reading
      - After the next lane has waited 64 cycles, new beats of the current flow are held at
        ingress until the switch is done.
      - ``nextlane`` run: a busy flow at full rate while another flow's last beat waits
+   * - 5
+     - medium
+     - ``rst_n`` falls 900 ps into a cycle with ``s_axis_tvalid`` and ``s_axis_tready`` at 1.
+       With the L4 fix the synchronizer's output clears ``s_axis_tready`` at once, just before
+       the next edge and inside the parser's setup window, so the parser's registers can take
+       the handshake differently; ``m_rpt_valid`` falls the same way. In shift mode the same
+       gate is a path from ``rst_n`` to ``s_axis_tready``.
+     - Both gates use the register that drives the logic's reset (``logic_rst_n``), so they
+       change only at an edge. A handshake at the first edge after ``rst_n`` falls completes;
+       the logic takes its reset at the second edge and discards a beat taken there, and a
+       report taken there is valid. ``s_axis_tready`` rises just after the 260th edge at
+       which ``rst_n`` is high.
+     - ``reset`` run: the bench fails on a change of either output between edges, on either
+       output at 1 from the second edge of a reset, and on ``s_axis_tready`` rising at any
+       other edge after release; ``rst_n`` falls at 10 to 95% of the cycle with a beat in
+       transfer, waiting or absent, and with a report in transfer or waiting. The check fails
+       with the L4 gates.
 
 Protocol model findings
 -----------------------

@@ -150,15 +150,51 @@ Reset
 ~~~~~
 
 ``rst_n`` is asserted asynchronously and released through a 2-flop synchronizer. Its minimum
-assertion is 16 cycles of ``clk``. While ``rst_n`` is low, and from the cycle in which it falls,
-``s_axis_tready`` and ``m_rpt_valid`` are 0, so no transfer completes during reset. A beat that
-was offered but not accepted when reset fell is not taken.
+assertion is 16 cycles of ``clk``. ``s_axis_tready`` and ``m_rpt_valid`` are each gated by the
+register that also drives the logic's synchronous reset, so both change only at a rising edge of
+``clk``, also when ``rst_n`` falls between edges, and no transfer completes while the logic
+behind the port is in reset.
 
-After release the cluster zeroes the context store (256 cycles), and ``s_axis_tready`` stays 0
-until then. After reset every tile is disabled, every flow context is zero, and every report in
-flight before the reset is lost. The rule image registers and the class tables are not reset:
-their contents are kept across a reset, and the host re-enables the tiles. There is one clock
-domain, so no reset of another domain exists.
+Assertion. Edge 1 is the first rising edge after ``rst_n`` falls:
+
+====  ========================================================================================
+Edge  Action
+====  ========================================================================================
+1     A handshake on ``s_axis`` or ``m_rpt`` completes as in any cycle. The gate register takes
+      the reset, and ``s_axis_tready`` and ``m_rpt_valid`` fall just after this edge.
+2     The cluster's logic takes its reset and discards every beat and report that it holds.
+3     The tiles take their reset and discard theirs.
+====  ========================================================================================
+
+A beat taken at edge 1 enters the ingress register and is discarded at edge 2 with every other
+beat in flight. The parser sees it accepted, and no report of it ever leaves. A report taken at
+edge 1 is complete and correct, because it comes from a byte taken before the reset. A beat or
+report that is offered but not taken at edge 1 is not taken during the reset, and a report that
+was waiting for ``m_rpt_ready`` is lost. If ``rst_n`` falls so shortly before an edge that the
+synchronizer's output has not settled at the gate register, edge 1 is the next edge. The ports
+and the logic still move together, because one register drives both.
+
+Release. Edge 1 is the first rising edge at which ``rst_n`` is high (``rst_n`` rising within the
+synchronizer's setup or removal window may make it the next edge):
+
+====  ========================================================================================
+Edge  Action
+====  ========================================================================================
+1     The synchronizer's first stage takes ``rst_n`` high.
+2     The synchronizer's output rises just after this edge.
+3     The gate register rises just after this edge; ``m_rpt_valid`` stays 0.
+4     The logic leaves reset and the context store starts zeroing.
+5     The tiles leave reset.
+259   The store has been zeroed at all 256 addresses.
+260   ``s_axis_tready`` rises just after this edge.
+261   The first beat can be accepted.
+====  ========================================================================================
+
+``m_rpt_valid`` stays 0 until a report of a beat taken after the release is ready. After reset
+every tile is disabled, every flow context is zero, and every report in flight before the reset
+is lost. The rule image registers and the class tables are not reset: their contents are kept
+across a reset, and the host re-enables the tiles. There is one clock domain, so no reset of
+another domain exists.
 
 Throughput
 ~~~~~~~~~~

@@ -39,6 +39,7 @@ module rxe_cluster_tb;
   localparam int PHASE_LIMIT = 20000;
   localparam int ERROR_LIMIT = 10;
   localparam int POWER_UP_RESET = 16;
+  localparam int FIRST_BEAT_EDGE = 261;  // counted from the first edge with rst_n high
   localparam real DRIVE_FRACTION = 0.05;
 
   // DUT PORTS
@@ -104,6 +105,12 @@ module rxe_cluster_tb;
   longint cycle_limit;
   longint last_report_cycle;
   bit reset_seen;
+  bit segment_due;
+  int reset_edges;
+  int release_edges;
+  bit beat_since_release;
+  int first_edge_beats;
+  int first_edge_reports;
   bit report_held;
   logic [47:0] held_data;
 
@@ -116,6 +123,10 @@ module rxe_cluster_tb;
   bit measuring;
   longint measured_bytes;
   longint measure_start;
+
+  // Port gates
+  bit ports_watched;
+  realtime edge_time;
 
   // CLOCK
   initial begin
@@ -144,6 +155,10 @@ module rxe_cluster_tb;
     end
     finished = 1'b1;
     $display("%0d reports checked, %0d resets", reports_checked, resets);
+    if (resets > 0) begin
+      $display("%0d beats and %0d reports taken at the first edge of a reset", first_edge_beats,
+               first_edge_reports);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -254,19 +269,26 @@ module rxe_cluster_tb;
   endtask
 
   // MONITOR
+  // A transfer at the first edge after rst_n falls completes, and a report taken there
+  // belongs to the segment before the reset. From the second edge until release both
+  // port gates are 0.
   always @(posedge clk) begin
+    edge_time = $realtime;
     cycle <= cycle + 1;
     if (cycle > cycle_limit) begin
       fail("watchdog: run took too long");
       finish_run();
     end
-    if (!rst_n) begin
-      if (s_axis_tvalid && s_axis_tready) begin
-        fail("stream beat accepted during reset");
+    if (!rst_n && reset_edges > 0) begin
+      if (s_axis_tready) begin
+        fail("s_axis_tready high during reset");
       end
-      if (m_rpt_valid && m_rpt_ready) begin
-        fail("report sent during reset");
+      if (m_rpt_valid) begin
+        fail("m_rpt_valid high during reset");
       end
+      report_held <= 1'b0;
+    end else if (!rst_n && !segment_due) begin
+      // First edge of the power-up reset: the ports still show the random start
       report_held <= 1'b0;
     end else begin
       if (measuring && s_axis_tvalid && s_axis_tready && !s_axis_tdest) begin
@@ -278,8 +300,53 @@ module rxe_cluster_tb;
       if (m_rpt_valid && m_rpt_ready) begin
         check_report(m_rpt_data);
       end
-      report_held <= m_rpt_valid && !m_rpt_ready;
+      report_held <= rst_n && m_rpt_valid && !m_rpt_ready;
       held_data <= m_rpt_data;
+      if (!rst_n) begin
+        first_edge_beats <= first_edge_beats + int'(s_axis_tvalid && s_axis_tready);
+        first_edge_reports <= first_edge_reports + int'(m_rpt_valid && m_rpt_ready);
+        segment_due = 1'b0;
+        load_segment();
+      end
+    end
+
+    // After release
+    if (rst_n) begin
+      if (release_edges + 1 < FIRST_BEAT_EDGE && s_axis_tready) begin
+        fail($sformatf("s_axis_tready high at edge %0d after release", release_edges + 1));
+      end
+      if (release_edges + 1 == FIRST_BEAT_EDGE && !s_axis_tready) begin
+        fail($sformatf("s_axis_tready low at edge %0d after release", FIRST_BEAT_EDGE));
+      end
+      if (!beat_since_release && m_rpt_valid) begin
+        fail("report after release before any beat was taken");
+      end
+      if (s_axis_tvalid && s_axis_tready) begin
+        beat_since_release <= 1'b1;
+      end
+      release_edges <= release_edges + 1;
+      reset_edges <= 0;
+    end else begin
+      beat_since_release <= 1'b0;
+      release_edges <= 0;
+      reset_edges <= reset_edges + 1;
+    end
+  end
+
+  // PORT GATES
+  // Both outputs come from registers, so they change only in the time step of a
+  // rising edge, also when rst_n falls between edges.
+  always @(posedge s_axis_tready or negedge s_axis_tready) begin
+    if (ports_watched && $realtime != edge_time) begin
+      fail($sformatf("s_axis_tready changed %0.3f ns after a rising edge, rst_n %0d",
+                     $realtime - edge_time, rst_n));
+    end
+  end
+
+  always @(posedge m_rpt_valid or negedge m_rpt_valid) begin
+    if (ports_watched && $realtime != edge_time) begin
+      fail($sformatf("m_rpt_valid changed %0.3f ns after a rising edge, rst_n %0d",
+                     $realtime - edge_time, rst_n));
     end
   end
 
@@ -315,8 +382,8 @@ module rxe_cluster_tb;
     endcase
   endfunction
 
-  // rst_n falls at a fraction of the cycle in which the phase is seen, so that
-  // a transfer offered in that cycle must not complete at the next edge.
+  // rst_n falls at a fraction of the cycle in which the phase is seen, so that a
+  // transfer offered in that cycle meets the first edge after the fall.
   task automatic pulse_reset(int phase, int fraction, int delay, int length);
     int search;
     repeat (delay) @(posedge clk);
@@ -334,10 +401,10 @@ module rxe_cluster_tb;
       end
     end
     #(period_ns * (fraction - 10) / 100.0);
+    segment_due = 1'b1;
     rst_n = 1'b0;
     resets++;
     reset_seen = 1'b1;
-    load_segment();
     #(period_ns * length);
     rst_n = 1'b1;
   endtask
@@ -378,7 +445,7 @@ module rxe_cluster_tb;
           waited = 0;
           forever begin
             @(posedge clk);
-            accepted = rst_n && s_axis_tready;
+            accepted = s_axis_tready;
             #(period_ns * DRIVE_FRACTION);
             if (reset_seen || accepted) begin
               break;
@@ -492,6 +559,12 @@ module rxe_cluster_tb;
     cycle_limit = 1_000_000;
     expected_pointer = 0;
     reset_seen = 1'b0;
+    segment_due = 1'b0;
+    reset_edges = 0;
+    release_edges = 0;
+    beat_since_release = 1'b0;
+    first_edge_beats = 0;
+    first_edge_reports = 0;
     report_held = 1'b0;
     held_data = '0;
     ready_percent = 100;
@@ -500,6 +573,8 @@ module rxe_cluster_tb;
     measuring = 1'b0;
     measured_bytes = 0;
     measure_start = 0;
+    ports_watched = 1'b0;
+    edge_time = 0.0;
     load_segment();
     if (stimulus[0][127:124] != LIMIT) begin
       fail({"no stimulus for test ", test_name});
@@ -514,6 +589,7 @@ module rxe_cluster_tb;
     #(period_ns * POWER_UP_RESET);
     rst_n = 1'b1;
     $asserton;
+    ports_watched = 1'b1;
 
     run_stimulus();
 

@@ -142,17 +142,18 @@ module rxe_cluster #(
     .rst_sync_n (reset_released)
   );
 
-  // The logic's synchronous reset comes from a register after the synchronizer,
-  // so that the port gates below see the synchronizer itself and not its fan-out
-  // tree. This register is also the first stage of the tiles' reset pipeline; the
+  // The logic's synchronous reset comes from a register after the synchronizer.
+  // This register is also the first stage of the tiles' reset pipeline; the
   // second stage is in each feed.
   always_ff @(posedge clk) begin
     logic_rst_n <= reset_released;
   end
 
-  // No transfer completes while the cluster is in reset
-  assign s_axis_tready = ingress_ready & reset_released;
-  assign m_rpt_valid = report_valid & reset_released;
+  // The port gates take the logic's reset register, not the synchronizer, so that
+  // they change only at a clock edge and a handshake at that edge meets logic that
+  // is not yet in reset.
+  assign s_axis_tready = ingress_ready & logic_rst_n;
+  assign m_rpt_valid = report_valid & logic_rst_n;
 
   // SCAN
   // Chain 2t runs through tile t's chains 0 and 1, and chain 2t+1 through its chains 2 and 3. The

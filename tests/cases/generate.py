@@ -1070,13 +1070,19 @@ def reset():
     restart()
     traffic(20)
 
-    # In every phase of a transfer
+    # In every phase of a transfer, rst_n falling early, midway and late in the cycle
     cases = [
+        (STREAM_TRANSFER, 10, False, 0),
         (STREAM_TRANSFER, 30, False, 0),
+        (STREAM_TRANSFER, 60, False, 0),
         (STREAM_TRANSFER, 90, False, 0),
         (STREAM_WAITING, 40, False, 400),
+        (STREAM_IDLE, 15, True, 0),
         (STREAM_IDLE, 60, True, 0),
         (REPORT_TRANSFER, 20, False, 0),
+        (REPORT_TRANSFER, 55, False, 0),
+        (REPORT_TRANSFER, 95, False, 0),
+        (REPORT_WAITING, 10, False, 300),
         (REPORT_WAITING, 70, False, 300),
         (STREAM_NOT_READY, 50, False, 300),
     ]
