@@ -47,16 +47,27 @@ cells and nets, and 10% on the SRAMs, whose views are typical only. Sign-off cor
 0.63 V 100 C for setup and hold, TT, and FF for hold.
 
 ``rst_n`` is asserted asynchronously and released synchronously by ``rxe_reset_sync``, two
-``DFFASRHQNx1`` cells that are not scanned. ``test_mode`` bypasses the synchronizer. The cluster
-drives each tile's ``rst_n`` from a 2-stage reset pipeline, and the tiles reset synchronously.
-Every other flip-flop has a synchronous reset or none, because the ASAP7 scan flops have no
-asynchronous reset.
+``DFFASRHQNx1`` cells that are not scanned. ``test_mode`` bypasses the synchronizer. A register
+after the synchronizer (``logic_rst_n``) drives the cluster logic's synchronous reset and is the
+first stage of a 2-stage reset pipeline to each tile's ``rst_n``; the second stage is in the
+feed, and the tiles reset synchronously. Every other flip-flop has a synchronous reset or none,
+because the ASAP7 scan flops have no asynchronous reset.
 
-The minimum assertion of ``rst_n`` is 16 cycles. It covers the 2 synchronizer stages, the 2
-stages of the reset pipeline to the tiles, and the tiles' pipelines (C0 to C4), with margin.
-``s_axis_tready`` and ``m_rpt_valid`` are each the AND of their register and the synchronizer's
-output, so both fall in the cycle in which ``rst_n`` falls and no transfer completes during
-reset. After release the store is zeroed in 256 cycles, all 12 SRAMs in parallel, and
+``s_axis_tready`` and ``m_rpt_valid`` are each the AND of their register and ``logic_rst_n``,
+so both are registered outputs that change only at a rising edge of ``clk``. When ``rst_n``
+falls between edges, a handshake at the first edge after it completes, both outputs fall just
+after that edge, and the logic takes its reset at the second edge, which discards a beat taken
+at the first. No handshake therefore meets logic in reset. Gating the ports with the
+synchronizer's output would let them fall at any time between edges, also inside the setup
+window of the parser's and the result queue's registers, which could then take the handshake
+differently from each other. The interface specification gives the cycle of each step on
+assertion and on release.
+
+The minimum assertion of ``rst_n`` is 16 cycles. With ``rst_n`` low at 16 edges the cluster's
+logic is in reset at 18 edges and the tiles at 18, one edge later. That covers the 2
+synchronizer stages, the 2 stages of the reset pipeline to the tiles, and the tiles' pipelines
+(C0 to C4), with margin; the port gates add no stage, because they use the pipeline's first
+register. After release the store is zeroed in 256 cycles, all 12 SRAMs in parallel, and
 ``s_axis_tready`` stays low until then. The rule images and class tables keep their contents
 across reset; every tile is disabled.
 
@@ -68,9 +79,58 @@ Size
 
 The number of states per tile, ``NUM_STATES``, sets the tile's size: rule capacity scales with
 it, and throughput does not. The first synthesis gave 36,337 cells at 192 states and 28,381 at
-128 (instances at the floorplan, taps included: 37,929 and 30,242). The requirement is the value
-in 128 to 224 that brings the tile nearest 27,000 placed instances, so ``NUM_STATES`` is 128. The
-rule image is then 2,768 bits in 44 words. The context format keeps room for 224 states.
+128. The requirements accept 128 to 224 states for a tile of about 27,000 instances, and only the
+lowest value comes near that, so ``NUM_STATES`` is 128. The rule image is then 2,768 bits in 44
+words. The context format keeps room for 224 states.
+
+At 128 states the tile synthesizes to 26,772 cells, and the routed tile holds 31,900 standard
+cells, taps, fill and decoupling cells not counted (run tile-third-pass). The planned size is
+therefore about 26,800 synthesized cells and 31,900 placed. The table shows where the cells go.
+Flops and clock gates belong to a unit by their instance names. A logic cell is counted with the
+unit whose flops it feeds, the nearest ones first and the majority where several are equally
+near, and a cell that feeds only output ports goes with the unit that drives it.
+``python3 scripts/cell_census.py rxe_tile`` gives both tables again from a run's netlists.
+
+=============================  =====  ======  ======  =========  ======
+Unit                           Flops  Clock   Logic   Buffers,   Cells
+                                      gates           inverters
+=============================  =====  ======  ======  =========  ======
+state segments (8)             268    16      7,278   1,948      9,510
+counters (12)                  1,188  12      6,649   1,476      9,325
+report queue                   764    4       2,219   616        3,603
+context swap                   134    1       390     291        816
+rule image                     2,733  44      64      81         2,922
+flow state                     64     1       203     41         309
+input registers                239    0       2       0          241
+control                        6      0       23      8          37
+tie cell and constant outputs  0      0       1       8          9
+synthesized                    5,396  78      16,829  4,469      26,772
+=============================  =====  ======  ======  =========  ======
+
+===========================================================================  ======
+From synthesis to the routed tile                                            Cells
+===========================================================================  ======
+synthesized                                                                  26,772
+removed by repair                                                            -7
+clock gates copied into further bands of their flops                         +115
+repair buffers (slew, capacitance, wire length, ports, timing), 2 clones     +2,222
+clock tree buffers                                                           +584
+hold buffers (2,213 ``HB4xp67``, 1 ``BUFx2``)                                +2,214
+placed and routed                                                            31,900
+===========================================================================  ======
+
+- Synthesis merges flops of equal value and removes flops that nothing reads, so some units hold
+  fewer flops than the RTL. The eight segments' copies of the 12 exit flags are one set of 12
+  flops, and the 36 predecessor-mask bits of states 0 to 7 that point below state 0 are gone from
+  the rule image.
+- The segments and the counters take 70% of the synthesized cells. Each state selects one of 16
+  class bits and one of 16 exit flags and takes eight masked predecessors, and each counter has
+  the compare and increment logic of four instances and a 128:1 entry-state select.
+- Of the 2,214 hold buffers, 1,851 stand on shift paths, from one flop's output to the next
+  flop's scan input in a chain. Hold repair works with the scan controls free, so it covers these
+  paths as well.
+- Placed, the tile is 18% over its 27,000 instances, and the requirements accept no fewer
+  states. The placed figure stays open on sign-off's pending list.
 
 NFA states
 ~~~~~~~~~~
@@ -263,6 +323,57 @@ Merge
 One report slot per tile and one for the configuration unit's error reports, served round robin,
 one report a cycle, with a registered ``m_rpt_*`` output. The merge inserts the tile number.
 
+Size
+~~~~
+
+The cluster's own logic synthesizes to 23,886 cells, and the routed cluster holds 33,402
+standard cells of its own, tiles, SRAMs, taps, fill and decoupling cells not counted (run
+cluster-sixth-pass). The requirements give about 14,000 instances of its own, and the first
+estimate was 4,500 flops, 7,500 logic cells and 2,500 buffers. The planned size is now about
+23,900 synthesized cells and 33,400 placed. The tables are counted as the tile's, and a cell
+that feeds only tile pins goes with the unit that drives it
+(``python3 scripts/cell_census.py rxe_cluster``).
+
+=============================  =====  ======  ======  =========  ======
+Unit                           Flops  Clock   Logic   Buffers,   Cells
+                                      gates           inverters
+=============================  =====  ======  ======  =========  ======
+ingress                        262    0       586     106        954
+dispatcher                     697    1       2,614   815        4,127
+feeds (8)                      3,280  48      4,768   1,373      9,469
+swap channels                  701    6       1,980   2,296      4,983
+merge                          438    10      347     154        949
+context store                  266    0       1,424   529        2,219
+configuration                  213    0       733     231        1,177
+reset                          3      0       2       2          7
+tie cell                       0      0       1       0          1
+synthesized                    5,860  65      12,455  5,506      23,886
+=============================  =====  ======  ======  =========  ======
+
+===========================================================================  ======
+From synthesis to the routed cluster                                         Cells
+===========================================================================  ======
+synthesized                                                                  23,886
+removed by repair                                                            -2
+clock gates copied into further bands of their flops                         +70
+repair buffers (slew, capacitance, wire length, ports, timing), 2 clones     +5,624
+clock tree buffers                                                           +765
+hold buffers (``HB4xp67``)                                                   +3,059
+placed and routed                                                            33,402
+===========================================================================  ======
+
+- The flops are 30% over the estimate, and the logic cells and buffers 80% over it. Each feed
+  has 410 flops (four beats of 64 bits with their byte masks, and the class vector pipeline) and
+  the logic of its byte serializer.
+- The swap channels' read buses are collected from the SRAMs and registered twice on the way in,
+  and their write buses are collected from eight tiles. 2,296 of their cells are buffers and
+  inverters, which drive the 128-bit buses along the spine.
+- The estimate did not count the store's 256 write-data flops or the select of each SRAM's
+  inputs between the two channels and the zeroing.
+- Of the 3,059 hold buffers, 2,831 stand on shift paths, as in the tile.
+- The synthesized figure meets sign-off's ceiling of 28,000 cells. The figure against the
+  requirements' 14,000 stays open on sign-off's pending list.
+
 Memories
 --------
 
@@ -335,10 +446,22 @@ Power grid
 ----------
 
 VDD and VSS bumps sit in a staggered array at 50 um pitch: rows 50 um apart, alternate rows
-offset 25 um, VDD and VSS alternating along a row. M9 straps run north-south under each bump
-column and M8 east-west; M7 runs north-south at a pitch that lands on every tile's M6 straps,
-then M6 and M5 in the spine and in the tiles, and M1/M2 rails. The tile's M6 straps are its
-supply pins. One bump file, written from the die outline, feeds the grid and the IR sources.
+offset 25 um, VDD and VSS alternating along a row. On the current outline that gives 49 bumps of
+16 um, 25 VDD and 24 VSS. One bump file, written from the die outline by the floorplan, feeds
+the grid and the IR sources. From the bumps down, the cluster's grid has:
+
+- M9 straps north-south, four under each bump column, so that every bump lands on straps of its
+  own net;
+- M8 straps east-west, five pairs to a bump row pitch;
+- M7 pairs north-south at a quarter of the tile pitch, four over every tile, which cross each of
+  the tile's M6 supply straps;
+- M6 and M5 pairs in the spine, with M5 at 1.35 um pitch over each SRAM to reach its M4 supply
+  pins;
+- M1 and M2 rails along the rows.
+
+The tile's own grid has M6 pairs across its full width, which are its supply pins, two M5 pairs
+on each side of the bus corridor, and M1 and M2 rails. Widths, pitches, offsets, via stacks and
+the bump map are in *Radomir-RXE power grid*.
 
 IR budget. The limit is 3% per rail at 1.25 times the peak workload's power. Static drop is
 linear in current, so at the workload's own power the total is 2.4%: the cluster's own drop
@@ -379,6 +502,12 @@ tile starting utilization                       54%
 channels between tiles                          at most 10 um (planned 4 um)
 SLVT share of instances                         at most 32% at each level
 static IR drop per rail at 1.25 x peak power    at most 3% (tile 0.75%, cluster 2.25%)
+tile size                                       about 27,000 instances (requirements); at
+                                                128 states the plan is 26,800 synthesized
+                                                and 31,900 placed cells (Tile, Size)
+cluster's own size                              about 14,000 instances (requirements); the
+                                                plan is 23,900 synthesized and 33,400
+                                                placed cells (Cluster, Size)
 tile cells (synthesized, sign-off ceiling)      54,000
 cluster's own cells (sign-off ceiling)          28,000
 ==============================================  ==========================================
