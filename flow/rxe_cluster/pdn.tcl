@@ -37,9 +37,11 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 
 # Five M8 pairs to a bump row pitch, placed so that the edges of the bump pins fall midway in the
 # gaps between straps. A pin edge across a strap makes pdngen drop the M8 to M9 vias under it.
+# The straps are at the layer's maximum width: the store SRAMs under VDD bump columns send their
+# VSS current 25 to 50 um along M8 to the nearest VSS column, and no signal uses M8.
 set core_y0 [expr {double([[$block getCoreArea] yMin]) / $micron}]
 set m8_pitch [expr {$bump_pitch / 5.0}]
-set m8_width 1.6
+set m8_width 2.0
 set m8_spacing [expr {$m8_pitch / 2.0 - $m8_width}]
 set m8_gap_centre [expr {($m8_width + $m8_pitch / 2.0) / 2.0}]
 # A strap's offset is that of its centre line
@@ -78,11 +80,21 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 # crossed the 8.4 um table SRAM with one VDD strap, and the first full pass read 11 mV of drop
 # between that SRAM's pin and the cells beside it. Over each SRAM and its halo, M5 pairs stand
 # 1.35 um apart in place of the core grid's, placed so that none ends on a pin's end.
-define_pdn_grid -name srams -macro -cells [list $store_master $table_master] -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.675
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
+foreach {grid master} [list store $store_master tables $table_master] {
+  define_pdn_grid -name $grid -macro -cells $master -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.675
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
+
+# A store SRAM draws 6.9 mW at the workload, and the core grid's one or two M7 pairs over it took
+# its VSS drop to 13.0 mV (1.864%) in run cluster-sixth-pass. Over each store SRAM and its halo, M7
+# pairs of the core grid's width and spacing stand 4.5 um apart, near the 4.288 um that the pair
+# allows. The class tables keep the core grid's M7, which the feed's signals share.
+add_pdn_stripe -grid store -layer M7 -width $m7_width -spacing $m7_spacing -pitch 4.5 -offset 1.0 -snap_to_grid
+add_pdn_connect -grid store -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid store -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # BUMP PINS
 # The supply pins are the M9 strap pieces under each bump, so that analysis feeds each rail at its
