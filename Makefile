@@ -4,8 +4,11 @@ export LEVEL THREADS
 export TMPDIR := /tmp
 
 BUILD := build/$(LEVEL)
-# The cluster takes the tile as its abstract and timing models, which its stages read with the settings
-TILE_VIEWS := $(addprefix build/rxe_tile/views/rxe_tile,.lef _slow.lib _fast.lib)
+# The cluster takes the tile as its abstract and timing models, which its stages read with the settings.
+# CI points TILE_VIEW_DIR at views of the placed tile, to synthesize the cluster for its early sign-off.
+TILE_VIEW_DIR ?= build/rxe_tile/views
+export TILE_VIEW_DIR
+TILE_VIEWS := $(addprefix $(TILE_VIEW_DIR)/rxe_tile,.lef _slow.lib _fast.lib)
 # and its tree is balanced against the tile registers' mean clock arrival from the tile's final run
 TILE_CLOCK := $(if $(filter rxe_cluster,$(LEVEL)),build/rxe_tile/reports/final_clock.txt)
 SETTINGS := flow/platform.tcl flow/$(LEVEL)/config.tcl $(if $(filter rxe_cluster,$(LEVEL)),$(TILE_VIEWS))
@@ -17,6 +20,8 @@ OPEN := flow/open.tcl $(SETTINGS) $(SDC)
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -exit
 
+# Full runs
+.PHONY: layout-rxe_tile layout-rxe_cluster signoff-rxe_tile signoff-rxe_cluster placed-views
 .PHONY: synth floorplan pdn place cts groute route final gds views handoff images layout_image flat measure measure-cases ir power-sources ir-cases scan-sim scan-cases gds-trace gds-trace-cases signoff own-checks check ci model formal clean
 
 # STAGES
@@ -67,7 +72,7 @@ final: route
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(if $(filter rxe_cluster,$(LEVEL)),build/rxe_tile/views/rxe_tile.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32.lef)
+  $(if $(filter rxe_cluster,$(LEVEL)),$(TILE_VIEW_DIR)/rxe_tile.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32.lef)
 GDS_CELLS := $(foreach flavour,L R,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
   $(if $(filter rxe_cluster,$(LEVEL)),build/rxe_tile/7_final.gds)
 gds: final
@@ -91,16 +96,57 @@ views: final
 	VIEW=fast $(STAGE) $(VIEWS)/$(LEVEL)_fast.lib $(BUILD)/logs/8_views_fast.log \
 	  $(VIEW_INPUTS) -- $(OPENROAD) flow/views.tcl
 
+# Views of the placed tile, with which CI synthesizes the cluster for its early sign-off
+CI_TILE_VIEWS := build/ci/tile_views
+placed-views:
+	for view in abstract slow typical fast; do \
+	  LEVEL=rxe_tile VIEW=$$view VIEW_SOURCE=build/rxe_tile/4_place.odb VIEW_DIR=$(CI_TILE_VIEWS) \
+	  $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+# TIMING MODEL CHECK
+# Each corner's model of the tile timed as one instance against the routed tile, one corner a session;
+# make fails if any corner does
+.PHONY: model-check model-check-cases
+model-check:
+	status=0; \
+	for corner in SS TT FF; do \
+	  CORNER=$$corner THREADS=2 sta -no_init -no_splash -exit scripts/model_check.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The check seen to fail on a model with one arc changed and on another corner's model
+model-check-cases:
+	tests/cases/model_check/run.sh
+
 # HAND-OFF
-# What chip integration takes from a level: GDS, netlist, SPEF and SDCs, and for the tile its
-# abstract and timing models
-HANDOFF := build/handoff/$(LEVEL)
-handoff: gds $(if $(filter rxe_tile,$(LEVEL)),views)
+# What chip integration takes from one run, in build/handoff: both levels' GDS, netlist, SPEF and
+# SDCs by mode, and the tile's abstract and timing models, the very files that the cluster read.
+# The platform's extraction rules have one process corner, so one SPEF a level serves SS, TT and FF.
+# The hand-off builds nothing: a stage's stamp holds THREADS, so a stage target run with other
+# THREADS than the run's would rebuild both levels. A checkpoint without its stage's stamp, or older
+# than the one before it in the order that one run writes them, is not of that run. The final stage
+# writes its netlist and SPEF beside its stamped database.
+HANDOFF := build/handoff
+HANDOFF_STAGES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_groute.odb 6_route.odb 7_final.odb 7_final.v 7_final.spef 7_final.gds
+TILE_MODELS := $(addprefix build/rxe_tile/views/rxe_tile,.lef _slow.lib _typical.lib _fast.lib)
+HANDOFF_RUN := $(addprefix build/rxe_tile/,$(HANDOFF_STAGES)) $(TILE_MODELS) $(addprefix build/rxe_cluster/,$(HANDOFF_STAGES))
+handoff:
+	@previous=; \
+	for file in $(HANDOFF_RUN); do \
+	  case $$file in */7_final.v|*/7_final.spef) stamp=$$file;; *) stamp=$$file.sha256;; esac; \
+	  if [ ! -f $$file ] || [ ! -f $$stamp ]; then echo "handoff: $$file or its stage's stamp is missing" >&2; exit 1; fi; \
+	  if [ -n "$$previous" ] && [ $$file -ot $$previous ]; then echo "handoff: $$file is older than $$previous, so they are not of one run" >&2; exit 1; fi; \
+	  previous=$$file; \
+	done
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/7_final.gds $(BUILD)/7_final.v $(BUILD)/7_final.spef $(HANDOFF)/
-	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF)/
-	$(if $(filter rxe_tile,$(LEVEL)),cp $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_*.lib $(HANDOFF)/)
+	mkdir -p $(HANDOFF)/rxe_tile $(HANDOFF)/rxe_cluster
+	for level in rxe_tile rxe_cluster; do \
+	  for kind in gds v spef; do cp build/$$level/7_final.$$kind $(HANDOFF)/$$level/$$level.$$kind || exit 1; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(TILE_MODELS) $(HANDOFF)/rxe_tile/
+	cd $(HANDOFF) && sha256sum rxe_tile/* rxe_cluster/* > MANIFEST
 
 # REPORTS
 # The routed layout as a small picture for the run records
@@ -136,8 +182,21 @@ scan-sim:
 scan-cases:
 	$(MAKE) -C tests/scan bad
 
+# FOUR-STATE RESET
+# Both levels reset from unknown state in Icarus, as RTL and as final netlists: every control signal
+# must be known from the second half of the minimum reset on
+.PHONY: xprop xprop-cases
+xprop:
+	tests/xprop/run.sh
+
+# The check seen to fail on a tile without the reset of its enable, on a cluster netlist whose tile 0
+# is never reset, and without the simulator
+xprop-cases:
+	tests/cases/xprop/run.sh
+
 # IR DROP
-# Own static analysis at 1.25 times the workload's power; the cluster takes the tile's power
+# Own static analysis at 1.25 times the power of sign-off's workload run, on sign-off's feed points
+# and resistances. The cluster adds the tile's drop, so the tile goes first.
 ir:
 	LEVEL=rxe_tile THREADS=4 $(OPENROAD) scripts/ir.tcl; tile=$$?; \
 	LEVEL=rxe_cluster THREADS=4 $(OPENROAD) scripts/ir.tcl && [ $$tile -eq 0 ]
@@ -146,7 +205,8 @@ ir:
 power-sources:
 	python3 scripts/power_sources.py --output signoff/rxe_cluster.sources.toml
 
-# The IR analysis seen to fail on a bad grid and on an over-limit power
+# The IR analysis seen to fail on a bad grid, on an over-limit power and on a power report that
+# lacks an instance
 ir-cases:
 	tests/cases/ir/run.sh
 
@@ -162,13 +222,38 @@ gds-trace-cases:
 	PYTHON_EXE=$(PYTHON_EXE) tests/cases/gds_trace/run.sh
 
 # SIGN-OFF
-# The sign-off command's whole run of the level, then the project's own checks of the final layouts,
-# which run even when sign-off fails; make fails if either does
+# With LEVEL given, the sign-off command's whole run of that level's final layout, then the project's
+# own checks. Without it, every level is built in order (the tile, its views, the cluster), sign-off
+# runs on each, and the own checks follow; each step runs even when an earlier one failed, and make
+# fails if any did. The tile's sign-off can run beside the cluster's layout (make -j2 signoff).
+SIGNOFF_JOBS ?= 8
+ifeq ($(origin LEVEL),file)
+signoff: signoff-rxe_tile signoff-rxe_cluster
+	$(MAKE) -k own-checks LEVEL=rxe_cluster; status=$$?; \
+	for level in rxe_tile rxe_cluster; do \
+	  echo "$$level: sign-off exit $$(cat build/signoff/$$level.status)"; \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+else
 signoff:
-	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL); status=$$?; \
-	$(MAKE) own-checks && exit $$status
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL); status=$$?; \
+	$(MAKE) -k own-checks && exit $$status
+endif
 
-own-checks: measure ir flat scan-sim $(if $(filter rxe_cluster,$(LEVEL)),gds-trace)
+# A level's layout, then its sign-off run, whose exit status is kept for the summary above
+layout-rxe_tile:
+	$(MAKE) gds views LEVEL=rxe_tile
+layout-rxe_cluster: layout-rxe_tile
+	$(MAKE) gds LEVEL=rxe_cluster
+# The cluster's lvs can outgrow the machine's memory, so each run is bounded (KiB); a check stopped
+# there fails
+SIGNOFF_MEMORY ?= 40000000
+signoff-%: layout-%
+	mkdir -p build/signoff
+	ulimit -v $(SIGNOFF_MEMORY); signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*; echo $$? > build/signoff/$*.status
+
+own-checks: measure ir flat scan-sim xprop model-check $(if $(filter rxe_cluster,$(LEVEL)),gds-trace)
 
 # CHECKS
 check: place

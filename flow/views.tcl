@@ -3,7 +3,9 @@ set view $::env(VIEW)
 source flow/platform.tcl
 source flow/$level/config.tcl
 set build build/$level
-set views $build/views
+# CI takes views of the placed block (VIEW_SOURCE, VIEW_DIR), with placement's parasitic estimate
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "$build/7_final.odb"}]
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]
 file mkdir $views
 set_thread_count $threads
 
@@ -16,7 +18,7 @@ if {$view ne "abstract"} {
     read_liberty $library
   }
 }
-read_db $build/7_final.odb
+read_db $source
 
 # ABSTRACT
 # Every layer that the block uses is blocked whole, and only the pins stay open
@@ -29,5 +31,10 @@ if {$view eq "abstract"} {
 # The clock is propagated through the routed tree, so that each arc carries the block's own insertion
 read_sdc constraints/$level.model.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/7_final.spef
+if {$source eq "$build/7_final.odb"} {
+  read_spef $build/7_final.spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib

@@ -28,7 +28,14 @@ step make place LEVEL=rxe_tile
 step make check LEVEL=rxe_tile
 step signoff run signoff/rxe_tile.toml --early build/rxe_tile/4_place.odb --out build/ci/tile-early
 
-# The stages after placement (clock tree, routing, GDS, views) and the cluster's layout take about
-# three hours on this machine and run outside CI; runs/ records them
+# CLUSTER SYNTHESIS
+# The cluster is synthesized against views of the placed tile, and its constraints are judged on
+# that netlist
+step make placed-views
+step make synth LEVEL=rxe_cluster TILE_VIEW_DIR=build/ci/tile_views
+step signoff run signoff/rxe_cluster.toml --early build/rxe_cluster/1_synth.v -D tile_views=build/ci/tile_views --out build/ci/cluster-early
+
+# The tile's stages after placement (clock tree, routing, GDS, views) and the cluster's layout take
+# about three hours on this machine and run outside CI; runs/ records them
 
 echo "$passed passed, 0 failed"

@@ -1,6 +1,10 @@
 include = ["signoff/rxe_cluster.limits.toml", "signoff/rxe_cluster.sources.toml"]
 design = "design.json"
 
+# CI gives views of the placed tile for the early run on the synthesized cluster
+[vars]
+tile_views = "build/rxe_tile/views"
+
 [files]
 synth = "build/rxe_cluster/1_synth.v"
 odb = "build/rxe_cluster/7_final.odb"
@@ -30,9 +34,9 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "rxe_tile"
-lef = "build/rxe_tile/views/rxe_tile.lef"
+lef = "$tile_views/rxe_tile.lef"
 gds = "build/rxe_tile/7_final.gds"
-lib = { slow = "build/rxe_tile/views/rxe_tile_slow.lib", typical = "build/rxe_tile/views/rxe_tile_typical.lib", fast = "build/rxe_tile/views/rxe_tile_fast.lib" }
+lib = { slow = "$tile_views/rxe_tile_slow.lib", typical = "$tile_views/rxe_tile_typical.lib", fast = "$tile_views/rxe_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

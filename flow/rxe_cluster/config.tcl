@@ -12,13 +12,14 @@ set sdc_shift constraints/rxe_cluster.shift.sdc
 # Synthesis and layout take the tiles as the placed tile's abstract and timing model. The SRAM views
 # are typical only, so the same file serves both corners.
 set sram_libraries [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_256x32.lib]
+set tile_views [expr {[info exists ::env(TILE_VIEW_DIR)] ? $::env(TILE_VIEW_DIR) : "build/rxe_tile/views"}]
 set macro_lefs [list \
-  build/rxe_tile/views/rxe_tile.lef \
+  $tile_views/rxe_tile.lef \
   $platform/lef/fakeram_256x128.lef \
   $platform/lef/fakeram7_256x32.lef]
 set macro_libraries [dict create \
-  SS [concat build/rxe_tile/views/rxe_tile_slow.lib $sram_libraries] \
-  FF [concat build/rxe_tile/views/rxe_tile_fast.lib $sram_libraries]]
+  SS [concat $tile_views/rxe_tile_slow.lib $sram_libraries] \
+  FF [concat $tile_views/rxe_tile_fast.lib $sram_libraries]]
 set tile_master rxe_tile
 set store_master fakeram_256x128
 set table_master fakeram7_256x32
