@@ -151,7 +151,7 @@ handoff:
 # REPORTS
 # The routed layout as a small picture for the run records
 layout_image: gds
-	klayout -zz -r flow/layout_image.py -rd gds=$(BUILD)/7_final.gds -rd out=runs/$(LEVEL)/layout.png -rd width=$(if $(filter rxe_tile,$(LEVEL)),120,400) -rd metals="30 40 50 60 70"
+	klayout -zz -r flow/layout_image.py -rd gds=$(BUILD)/7_final.gds -rd out=runs/$(LEVEL)/layout.png -rd width=$(if $(filter rxe_tile,$(LEVEL)),120,400) -rd straps="$(if $(filter rxe_tile,$(LEVEL)),50 60,70 80 90)"
 
 images: place
 	openroad -python -no_splash -exit flow/images.py
