@@ -48,18 +48,18 @@ place: pdn
 # LATER STAGES
 cts: place
 	$(STAGE) $(BUILD)/5_cts.odb $(BUILD)/logs/5_cts.log \
-	  $(OPEN) flow/$(LEVEL)/closure.tcl $(BUILD)/4_place.odb flow/cts.tcl flow/clock_trunk.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(TILE_CLOCK) \
+	  $(OPEN) flow/$(LEVEL)/closure.tcl $(BUILD)/4_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(TILE_CLOCK) \
 	  -- $(OPENROAD) flow/cts.tcl
 
 # Global route, repair against its parasitics, and fill
 groute: cts
 	$(STAGE) $(BUILD)/6_groute.odb $(BUILD)/logs/6_groute.log \
-	  $(OPEN) flow/$(LEVEL)/closure.tcl $(BUILD)/5_cts.odb flow/groute.tcl flow/fill.tcl \
+	  $(OPEN) flow/$(LEVEL)/closure.tcl $(wildcard flow/$(LEVEL)/rc.tcl) $(BUILD)/5_cts.odb flow/groute.tcl flow/fill.tcl \
 	  -- $(OPENROAD) flow/groute.tcl
 
 route: groute
 	$(STAGE) $(BUILD)/6_route.odb $(BUILD)/logs/6_route.log \
-	  $(OPEN) flow/$(LEVEL)/closure.tcl $(BUILD)/6_groute.odb flow/droute.tcl \
+	  $(OPEN) flow/$(LEVEL)/closure.tcl $(wildcard flow/$(LEVEL)/rc.tcl) $(BUILD)/6_groute.odb flow/droute.tcl \
 	  -- $(OPENROAD) flow/droute.tcl
 
 # The final database, DEF, netlist and SPEF, and the timing reports on extracted parasitics

@@ -42,6 +42,12 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement
 
+# SCAN CHAINS BY LEAF BUFFER
+# In run tile-third-pass, 1,855 of the tile's 2,213 hold cells sat on shift paths, mostly where
+# chain neighbours hang on different leaf buffers
+source flow/scan_stitch.tcl
+set chain_lengths [stitch_by_tree $block $scan_chains]
+
 # TIMING AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, which the SDC reads once the tree exists
 set ::clock_tree_built 1
@@ -68,6 +74,7 @@ puts $file "setup TNS SS  [format %.1f [sta::total_negative_slack -max -corner S
 puts $file "hold WNS FF   [format %.1f [sta::worst_slack -min -corner FF]] ps"
 puts $file "hold TNS FF   [format %.1f [sta::total_negative_slack -min -corner FF]] ps"
 puts $file "instances     [llength [$block getInsts]]"
+puts $file "scan chains   $chain_lengths"
 close $file
 report_design_area >> $reports/cts_summary.txt
 

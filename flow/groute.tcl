@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 source $sdc_func
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+if {[file exists flow/$level/rc.tcl]} {
+  source flow/$level/rc.tcl
+}
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set_dont_use [lsearch -all -inline -not $dont_use SDF*]

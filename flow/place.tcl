@@ -38,6 +38,7 @@ foreach region [$block getRegions] {
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
+set chain_lengths [stitch_by_location $block $scan_chains]
 
 # REPAIR
 # The scan enable and test mode are released from the functional case analysis while the nets are
@@ -47,11 +48,43 @@ unset_case_analysis $scan_controls
 buffer_ports
 repair_design {*}[wire_length_option]
 set_case_analysis 0 $scan_controls
+
+# OUTPUT BUFFERS
+# A buffer that drives only an output port is moved to its pin, and after legalization it stays
+# there (FIRM) through the later stages' legalizations. The tile's timing model times the wire from
+# that buffer to the pin without the outside load, and with the port buffers moved up to 16 um from
+# their pins by the later stages the model's clock-to-output was 11 ps early at 46 fF (run
+# tile-third-pass).
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  lappend port_buffers [$inst getName]
+}
+
 repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+foreach name $port_buffers {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement -verbose
 
 # REPORTS
