@@ -9,14 +9,28 @@ proc fail {message} {
   exit 1
 }
 
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
 # INPUTS AND RESULTS
-# IR_ODB and IR_OUT may name another database and another results folder
+# IR_ODB and IR_OUT may name another database and another results folder. IR_SIGNOFF may name
+# another sign-off run of the level, whose power check gives the workload's power per instance.
+# The cluster adds the tile's drop, from the tile's own results (IR_TILE_RESULTS), and takes the
+# tile's power from the tile's sign-off run (IR_TILE_SIGNOFF).
 set odb [expr {[info exists ::env(IR_ODB)] ? $::env(IR_ODB) : "build/$level/7_final.odb"}]
 set out [expr {[info exists ::env(IR_OUT)] ? $::env(IR_OUT) : "build/ir"}]
+set run [expr {[info exists ::env(IR_SIGNOFF)] ? $::env(IR_SIGNOFF) : "build/signoff/$level"}]
+set tile_run [expr {[info exists ::env(IR_TILE_SIGNOFF)] ? $::env(IR_TILE_SIGNOFF) : "build/signoff/rxe_tile"}]
+set tile_results [expr {[info exists ::env(IR_TILE_RESULTS)] ? $::env(IR_TILE_RESULTS) : "build/ir/rxe_tile.txt"}]
 file mkdir $out
-set inputs [list $odb signoff/$level.limits.toml $platform/rcx_patterns.rules]
+file delete $out/$level.txt $out/${level}_levels.txt
+set inputs [list $odb signoff/$level.limits.toml $platform/setRC.tcl $run/report.json $run/power/instances.tsv]
 if {$level eq "rxe_cluster"} {
-  lappend inputs build/$level/bumps.csv build/rxe_tile/views/rxe_tile_typical.lib
+  lappend inputs signoff/$level.sources.toml signoff/rxe_tile.limits.toml $tile_run/report.json $tile_results
 }
 foreach input $inputs {
   if {![file readable $input]} {
@@ -24,39 +38,26 @@ foreach input $inputs {
   }
 }
 
-# LIMIT
-# The level's share of the rail budget is given at the workload's own power. Static drop is linear
-# in current, so the share at 1.25 times that power is 1.25 times as large.
+# LIMITS
+# The limits give each level's share of the rail budget at the workload's own power. Static drop is
+# linear in current, so at 1.25 times that power each share is 1.25 times as large, and so is the
+# budget of a rail, which is the sum of the shares.
 set scale 1.25
-set file [open signoff/$level.limits.toml]
-set limits [read $file]
-close $file
-if {![regexp -line {^\s*ir_drop_pct\s*=\s*([0-9.]+)\s*$} $limits -> share_pct]} {
-  fail "no ir_drop_pct in signoff/$level.limits.toml"
+proc drop_share {level} {
+  if {![regexp -line {^\s*ir_drop_pct\s*=\s*([0-9.]+)\s*$} [read_text signoff/$level.limits.toml] -> share_pct]} {
+    fail "no ir_drop_pct in signoff/$level.limits.toml"
+  }
+  return $share_pct
 }
-set limit_pct [expr {$share_pct * $scale}]
+set share_pct [drop_share $level]
+set limits [read_text signoff/$level.limits.toml]
 
-# LIBRARIES
-# Power and drop at the typical corner, whose supply is 0.7 V (the libraries' voltage_map)
-set supply 0.7
-foreach library [liberty_files TT $vt_flavours] {
-  read_liberty $library
-}
-read_lef $tech_lef
-foreach lef [cell_lef_files $vt_flavours] {
-  read_lef $lef
-}
-if {$level eq "rxe_cluster"} {
-  read_liberty build/rxe_tile/views/rxe_tile_typical.lib
-  foreach library $sram_libraries {
-    read_liberty $library
-  }
-  foreach lef $macro_lefs {
-    read_lef $lef
-  }
-}
+# DATABASE
+# The analysis needs no libraries: every instance's power is set below
 read_db $odb
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set micron [$block getDbUnitsPerMicron]
 
 # SUPPLY CONNECTIONS
 # A cell whose supply pin is on no net draws no current in the analysis
@@ -72,221 +73,353 @@ if {$unconnected > 0} {
   fail "$unconnected supply pins are on no net; run global_connect in the flow"
 }
 
-# SOURCES
-# The cluster is fed at its bump pins (the M9 straps under each bump), the tile at its M6 pins.
-# PSM takes every pin shape of the rail as a source.
-foreach net {VDD VSS} {
-  set pins($net) 0
-  foreach bterm [[$block findNet $net] getBTerms] {
-    incr pins($net) [llength [$bterm getBPins]]
-  }
-  if {$pins($net) == 0} {
-    fail "$net has no pins to feed it"
-  }
+# RESISTANCE
+# The platform's RC settings give ohms per micron of a minimum-width wire for M1 to M7 and ohms per
+# cut for V1 to V8, in kilohms. They become sheet and cut resistances at the layer's minimum width.
+# Layers above the last one set (M8, M9 and V9) take its value, as sign-off does. The extraction
+# rules give M8 and M9 a lower figure (0.338 ohms per square at minimum width), which is not used.
+set rc [read_text $platform/setRC.tcl]
+set given [dict create]
+foreach {-> layer resistance} [regexp -all -inline -line {^\s*set_layer_rc\s+-(?:layer|via)\s+(\S+)\s+-resistance\s+([0-9.eE+-]+)} $rc] {
+  dict set given $layer [expr {1e3 * $resistance}]
 }
-if {$level eq "rxe_cluster"} {
-  set file [open build/$level/bumps.csv]
-  gets $file
-  set bumps [dict create VDD 0 VSS 0]
-  while {[gets $file line] >= 0} {
-    dict incr bumps [lindex [split $line ,] 0]
+if {![dict exists $given M1] || ![dict exists $given V1]} {
+  fail "no M1 or V1 resistance in $platform/setRC.tcl"
+}
+set last [dict create ROUTING 0.0 CUT 0.0]
+set file [open $out/${level}_resistance.txt w]
+puts $file "layer type ohms"
+foreach layer [$tech getLayers] {
+  set type [$layer getType]
+  if {$type ni {ROUTING CUT}} {
+    continue
   }
-  close $file
-  foreach net {VDD VSS} {
-    if {$pins($net) != [dict get $bumps $net]} {
-      fail "$net has $pins($net) pins in the database and [dict get $bumps $net] bumps in bumps.csv"
+  set name [$layer getName]
+  if {[dict exists $given $name]} {
+    set ohms [dict get $given $name]
+    if {$type eq "ROUTING"} {
+      set ohms [expr {$ohms * [$layer getWidth] / double($micron)}]
     }
+    dict set last $type $ohms
   }
+  $layer setResistance [dict get $last $type]
+  puts $file [format "%s %s %.4g" $name $type [dict get $last $type]]
 }
-
-# TIMING AND PARASITICS
-# The tree builder names its buffers clkbuf_*, the tile's own tree clock_trunk_*
-set ::clock_tree_built [expr {[llength [get_cells -quiet {clkbuf_* clock_trunk_*}]] > 0}]
-read_sdc $sdc_func
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-source $platform/setRC.tcl
-set spef [file rootname $odb].spef
-if {[file readable $spef]} {
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
-}
-
-# M8 AND M9 RESISTANCE
-# The platform's RC settings stop at M7. The extraction rules give M8 and M9 per micron at their
-# minimum width (the first RESOVER entry), in the units of set_layer_rc.
-set file [open $platform/rcx_patterns.rules]
-set rules [read $file]
 close $file
-foreach layer {M8 M9} {
-  set metal [string range $layer 1 end]
-  if {![regexp "Metal $metal RESOVER 0\\s+DIST count \\d+ width \[0-9.\]+\\s+0 0 0 (\[0-9.eE+-\]+)" $rules -> resistance]} {
-    fail "no resistance for $layer in the extraction rules"
-  }
-  set layer_resistance($layer) $resistance
-  set_layer_rc -layer $layer -resistance $resistance
-  puts "$layer resistance $resistance per um"
-}
-
-# ACTIVITY
-# IR_VCD may name a VCD of the bench's workload run, whose toggles then set the activity at the
-# level's ports. Its signals inside the RTL have no match in the netlist, so registers and logic
-# take their activity from the ports in either case, and the clock toggles twice a cycle.
-if {[info exists ::env(IR_VCD)]} {
-  set scope [dict get {rxe_tile rxe_cluster_tb/dut/u_tile0 rxe_cluster rxe_cluster_tb/dut} $level]
-  tee -variable annotation [list read_vcd -scope $scope $::env(IR_VCD)]
-  if {![regexp {Annotated ([0-9]+) pin activities} $annotation -> annotated] || $annotated == 0} {
-    fail "no pin of the netlist under $scope in $::env(IR_VCD)"
-  }
-} else {
-  # Without a VCD, toggles a cycle from the workload's stream: 6,250 bytes per 1,000 cycles, so
-  # 0.78 beats a cycle into the cluster and 0.78 bytes a cycle into each tile, in which a bit of
-  # random data changes half of the time. The bench interleaves flows beat by beat. A tile
-  # switches flows every 64 bytes and moves a context of six 128-bit beats. No configuration is
-  # written, reports are taken at once, and other inputs hold.
-  set stream_rate 0.78
-  set data_activity [expr {0.5 * $stream_rate}]
-  set context_activity [expr {0.5 * 6.0 * $stream_rate / 64.0}]
-  set activities [dict create \
-    rxe_tile [dict create cv_valid $data_activity cv_class* $data_activity ctx_* $context_activity] \
-    rxe_cluster [dict create s_axis_tdata* $data_activity s_axis_tuser* $data_activity]]
-  set_power_activity -input -activity 0.0
-  dict for {pattern activity} [dict get $activities $level] {
-    set ports [get_ports -quiet $pattern]
-    if {![llength $ports]} {
-      fail "no input matches $pattern"
-    }
-    set_power_activity -input_ports $ports -activity $activity
-  }
-}
 
 # POWER
-# Liberty power of every cell, the SRAMs at the specification's figures for IR analysis (the
-# limits' macro_mw), and the tiles at the tile's own workload power. IR_TILE_POWER_MW may give the
-# tile's power in place of the tile run's figure.
-set scene [sta::cmd_scene]
-set cell_mw 0.0
-set macro_mw 0.0
-set macro_power [dict create]
-set master_mw [dict create]
+# Each instance draws its power in sign-off's power check, which runs the bench's workload on the
+# final netlist. As in sign-off, a macro named in the limits' macro_mw draws that much more, and
+# each tile draws the tile run's power.
+proc run_power_mw {run} {
+  if {![regexp {"figures":\s*\{[^\}]*"power_mw":\s*([0-9.eE+-]+)} [read_text $run/report.json] -> power_mw]} {
+    fail "no power_mw in $run/report.json"
+  }
+  return $power_mw
+}
+set run_mw [run_power_mw $run]
+
+set macro_mw [dict create]
 foreach {-> master power_mw} [regexp -all -inline -line {^\s*macro_mw\.(\S+)\s*=\s*([0-9.]+)\s*$} $limits] {
-  dict set master_mw $master $power_mw
+  dict set macro_mw $master $power_mw
 }
 if {$level eq "rxe_cluster"} {
-  if {[info exists ::env(IR_TILE_POWER_MW)]} {
-    set tile_mw $::env(IR_TILE_POWER_MW)
-  } else {
-    set tile_power build/ir/rxe_tile_power.txt
-    if {![file readable $tile_power]} {
-      fail "missing input $tile_power (run the tile first, or give IR_TILE_POWER_MW)"
-    }
-    set file [open $tile_power]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^level_mw ([0-9.]+)$} $text -> tile_mw]} {
-      fail "no level_mw in $tile_power"
-    }
-  }
-  dict set master_mw $tile_master $tile_mw
+  set tile_mw [run_power_mw $tile_run]
 }
-foreach inst [get_cells *] {
-  set db_inst [sta::sta_to_db_inst $inst]
-  set master [[$db_inst getMaster] getName]
-  set liberty_mw [expr {1e3 * [lindex [sta::instance_power $inst $scene] 3]}]
-  if {[$db_inst isBlock]} {
-    if {![dict exists $master_mw $master]} {
-      fail "no power for macro [$db_inst getName] ($master)"
-    }
-    set power_mw [dict get $master_mw $master]
-    dict set macro_power [$db_inst getName] [list $power_mw $liberty_mw]
-    set macro_mw [expr {$macro_mw + $power_mw}]
-  } else {
-    set cell_mw [expr {$cell_mw + $liberty_mw}]
-  }
-}
-set total_mw [expr {$cell_mw + $macro_mw}]
 
-# IR_POWER_MW may give the level's total power at the workload, such as signoff's power_mw, in
-# place of the one computed here
-set level_mw [expr {[info exists ::env(IR_POWER_MW)] ? $::env(IR_POWER_MW) : $total_mw}]
+set file [open $run/power/instances.tsv]
+if {[gets $file] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+  fail "unexpected header in $run/power/instances.tsv"
+}
+set rows [dict create]
+while {[gets $file line] >= 0} {
+  set fields [split $line \t]
+  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+    fail "unreadable line in $run/power/instances.tsv: $line"
+  }
+  dict set rows [lindex $fields 0] [lindex $fields 5]
+}
+close $file
+
+set instance_watts {}
+set missing {}
+set total_mw 0.0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if {$level eq "rxe_cluster" && $master eq $tile_master} {
+    set watts [expr {1e-3 * $tile_mw}]
+    dict unset rows $name
+  } elseif {[dict exists $rows $name]} {
+    set watts [dict get $rows $name]
+    dict unset rows $name
+    if {[dict exists $macro_mw $master]} {
+      set watts [expr {$watts + 1e-3 * [dict get $macro_mw $master]}]
+    }
+  } else {
+    lappend missing $name
+    continue
+  }
+  lappend instance_watts $inst $watts
+  set total_mw [expr {$total_mw + 1e3 * $watts}]
+}
+if {[llength $missing] > 0} {
+  fail "[llength $missing] instances have no power in $run/power/instances.tsv, first [lindex $missing 0]"
+}
+if {[dict size $rows] > 0} {
+  fail "[dict size $rows] instances of $run/power/instances.tsv are not in $odb, first [lindex [dict keys $rows] 0]"
+}
+if {abs($total_mw - $run_mw) > 1e-3 * $run_mw} {
+  fail "instance powers add up to [format %.3f $total_mw] mW, the run's power_mw is [format %.3f $run_mw] mW"
+}
+
+# IR_POWER_MW may set the level's power in place of the run's, every instance in proportion
+set level_mw [expr {[info exists ::env(IR_POWER_MW)] ? $::env(IR_POWER_MW) : $run_mw}]
 if {$level_mw <= 0.0} {
   fail "level power $level_mw mW"
 }
 
+# PSM turns each instance's power into a current at the power net's voltage, the typical corner's
+# 0.7 V (the libraries' voltage_map). Every instance is set to 1.25 times its power.
+set supply 0.7
+set factor [expr {$scale * $level_mw / $total_mw}]
+foreach {inst watts} $instance_watts {
+  psm::set_inst_power $inst [sta::cmd_scene] [expr {$factor * $watts}]
+}
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+
 set file [open $out/${level}_power.txt w]
-puts $file "cells_mw [format %.3f $cell_mw]"
-puts $file "macros_mw [format %.3f $macro_mw]"
-puts $file "computed_mw [format %.3f $total_mw]"
+puts $file "signoff_mw [format %.3f $run_mw]"
 puts $file "level_mw [format %.3f $level_mw]"
 puts $file "analysed_mw [format %.3f [expr {$scale * $level_mw}]]"
 close $file
 
-# SCALING
-# PSM turns each instance's power into a current at the power net's voltage. A supply set to
-# 0.7 V / (1.25 x level power / computed power) therefore draws every current at 1.25 times the
-# level's power, and the drop in volts is the drop at that power. Percentages are taken against
-# the real 0.7 V.
-set factor [expr {$scale * $level_mw / $total_mw}]
-set_pdnsim_net_voltage -net VDD -voltage [expr {$supply / $factor}]
+# SOURCES
+# The tile is fed over its pins on their highest layer. The cluster is fed at sign-off's points
+# (power.sources), each a square of the M9 strap's width under it: its pins cover each bump's full
+# height of strap, which would feed the rail over more metal than the bump does. The pins become
+# plain wires so that their metal still conducts.
+proc source_boxes {net} {
+  global block level tech micron
+  set boxes {}
+  if {$level eq "rxe_cluster"} {
+    set points {}
+    set layers {}
+    set inside 0
+    foreach line [split [read_text signoff/$level.sources.toml] \n] {
+      if {[regexp "^sources\\.$net\\s*=" $line]} {
+        set inside 1
+      } elseif {$inside && [regexp {^\s*\]} $line]} {
+        break
+      } elseif {$inside} {
+        if {![regexp {^\s*\["(\w+)",\s*([0-9.]+),\s*([0-9.]+)\],?\s*$} $line -> layer x y]} {
+          fail "unreadable line in signoff/$level.sources.toml: $line"
+        }
+        lappend points $layer $x $y
+        lappend layers $layer
+      }
+    }
+    if {[llength $points] == 0} {
+      fail "no sources.$net in signoff/$level.sources.toml"
+    }
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in $layers} {
+          lappend straps [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach {layer x y} $points {
+      set x [expr {round($x * $micron)}]
+      set y [expr {round($y * $micron)}]
+      set width 0
+      foreach strap $straps {
+        lassign $strap strap_layer x0 y0 x1 y1
+        if {$strap_layer eq $layer && $x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
+          set width [expr {min($x1 - $x0, $y1 - $y0)}]
+          break
+        }
+      }
+      if {$width == 0} {
+        fail "$net source at ([expr {$x / double($micron)}], [expr {$y / double($micron)}]) um is on no $layer wire of the net"
+      }
+      set half [expr {$width / 2}]
+      lappend boxes [list $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    }
+  } else {
+    set top -1
+    foreach bterm [[$block findNet $net] getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          set top [expr {max($top, [[$box getTechLayer] getRoutingLevel])}]
+        }
+      }
+    }
+    foreach bterm [[$block findNet $net] getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getRoutingLevel] == $top} {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $boxes] == 0} {
+    fail "$net has nothing to feed it"
+  }
+  return $boxes
+}
 
-# The installed PSM adds set_pdnsim_inst_power to the Liberty power of the instance rather than
-# replacing it, so a macro gets the difference between its figure and its Liberty power.
-dict for {name powers} $macro_power {
-  lassign $powers power_mw liberty_mw
-  set_pdnsim_inst_power -inst $name -power [expr {1e-3 * ($power_mw - $liberty_mw)}]
+proc feed {net boxes} {
+  global block tech
+  set dbnet [$block findNet $net]
+  set wire [odb::dbSWire_create $dbnet ROUTED]
+  foreach bterm [$dbnet getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+      }
+      odb::dbBPin_destroy $pin
+    }
+  }
+  set bterm [lindex [$dbnet getBTerms] 0]
+  if {$bterm eq ""} {
+    set bterm [odb::dbBTerm_create $dbnet $net]
+  }
+  set pin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  }
+  $pin setPlacementStatus FIRM
+}
+
+foreach net {VDD VSS} {
+  set boxes [source_boxes $net]
+  feed $net $boxes
+  puts "$net fed at [llength $boxes] shapes"
 }
 
 # ANALYSIS
-# PSM prints its figures rather than returning them, so each report is read from its printed lines
-proc worst_drop_mv {net} {
-  global out level
-  tee -quiet -variable report [list analyze_power_grid -net $net -error_file $out/${level}_$net.errors]
+# The worst drop is taken from the voltage file, since the printed report gives three digits. A
+# missing report line means that the analysis did not finish.
+proc analyse {net stem} {
+  global out supply
+  tee -quiet -variable report [list analyze_power_grid -net $net -voltage_file $out/$stem.voltage.csv -error_file $out/$stem.errors]
   puts $report
-  if {![regexp -line {^Worstcase IR drop: ([0-9.eE+-]+) V$} $report -> drop]} {
+  if {![regexp -line {^Worstcase IR drop: ([0-9.eE+-]+) V$} $report]} {
     fail "no worst-case drop for $net in the analysis report"
   }
-  return [expr {1e3 * $drop}]
+  set drops {}
+  set file [open $out/$stem.voltage.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] name terminal layer x y volts
+    set mv [expr {1e3 * ($net eq "VDD" ? $supply - $volts : $volts)}]
+    lappend drops [list [string map {\\ {}} $name] $x $y $mv]
+  }
+  close $file
+  if {[llength $drops] == 0} {
+    fail "no voltages in $out/$stem.voltage.csv"
+  }
+  return [lsort -real -decreasing -index 3 $drops]
 }
 
+# The drop at 1.0 times the power is the drop at 1.25 times divided by 1.25
 set failures 0
 set results {}
 foreach net {VDD VSS} {
-  set drop_mv($net) [worst_drop_mv $net]
-  set drop_pct [expr {100.0 * $drop_mv($net) / (1e3 * $supply)}]
-  set verdict [expr {$drop_pct <= $limit_pct ? "PASS" : "FAIL"}]
-  if {$verdict eq "FAIL"} {
-    incr failures
+  set drops($net) [analyse $net ${level}_$net]
+  lassign [lindex $drops($net) 0] worst_name worst_x worst_y drop_mv($net)
+  foreach times [list 1.0 $scale] {
+    set mv [expr {$drop_mv($net) * $times / $scale}]
+    set pct [expr {100.0 * $mv / (1e3 * $supply)}]
+    set limit_pct [expr {$share_pct * $times}]
+    set verdict [expr {$pct <= $limit_pct ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
+    lappend results [format "%s %.2f %.3f %.3f %.3f %.3f %s %s (%s, %s)" $net $times [expr {$times * $level_mw}] $mv $pct $limit_pct $verdict $worst_name $worst_x $worst_y]
   }
-  lappend results [format "%s %.2f %.3f %.3f %s" $net $drop_mv($net) $drop_pct $limit_pct $verdict]
 }
 
 set file [open $out/$level.txt w]
-puts $file "rail drop_mV drop_pct limit_pct verdict"
+puts $file "rail times power_mW drop_mV drop_pct limit_pct verdict worst_point_um"
 foreach line $results {
   puts $file $line
 }
 close $file
 
+# LEVELS
+# A tile's cells see the cluster's drop at the tile's supply pins and the tile's own drop on top
+# of it. PSM gives the voltage of one node for each macro pin, which stands for the tile's pins.
+if {$level eq "rxe_cluster"} {
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+      lappend tiles [$inst getName]
+    }
+  }
+  set tile_text [read_text $tile_results]
+  set budget_pct [expr {$scale * ([drop_share rxe_tile] + $share_pct)}]
+  set level_lines {}
+  foreach net {VDD VSS} {
+    if {![regexp -line "^$net $scale \\S+ \\S+ (\\S+) " $tile_text -> tile_pct]} {
+      fail "no $net drop at $scale times in $tile_results"
+    }
+    set worst_tile ""
+    foreach drop $drops($net) {
+      if {[lindex $drop 0] in $tiles} {
+        lassign $drop worst_tile x y worst_mv
+        break
+      }
+    }
+    if {$worst_tile eq ""} {
+      fail "no tile in the $net voltages"
+    }
+    set cluster_pct [expr {100.0 * $worst_mv / (1e3 * $supply)}]
+    set sum_pct [expr {$cluster_pct + $tile_pct}]
+    set verdict [expr {$sum_pct <= $budget_pct ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
+    lappend level_lines [format "%s %.2f %s %.3f %.3f %.3f %.3f %s" $net $scale $worst_tile $cluster_pct $tile_pct $sum_pct $budget_pct $verdict]
+  }
+  set file [open $out/${level}_levels.txt w]
+  puts $file "rail times worst_tile cluster_pct tile_pct sum_pct limit_pct verdict"
+  foreach line $level_lines {
+    puts $file $line
+  }
+  close $file
+}
+
 # M8 AND M9 SHARE
 # The drop that M8 and M9 add, from a second analysis with both at a thousandth of their resistance
 if {$level eq "rxe_cluster"} {
   foreach layer {M8 M9} {
-    set_layer_rc -layer $layer -resistance [expr {1e-3 * $layer_resistance($layer)}]
+    set metal [$tech findLayer $layer]
+    $metal setResistance [expr {1e-3 * [$metal getResistance]}]
   }
   set file [open $out/${level}_m8_m9.txt w]
   puts $file "rail drop_mV without_m8_m9_mV m8_m9_mV"
   foreach net {VDD VSS} {
-    set without_mv [worst_drop_mv $net]
+    set without_mv [lindex [analyse $net ${level}_${net}_without_m8_m9] 0 3]
     puts $file [format "%s %.2f %.2f %.2f" $net $drop_mv($net) $without_mv [expr {$drop_mv($net) - $without_mv}]]
   }
   close $file
 }
 
-puts "level power [format %.2f $level_mw] mW, analysed at [format %.2f [expr {$scale * $level_mw}]] mW"
+puts "level power [format %.2f $level_mw] mW (sign-off's [format %.2f $run_mw] mW), analysed at [format %.2f [expr {$scale * $level_mw}]] mW"
 foreach line $results {
   puts $line
+}
+if {$level eq "rxe_cluster"} {
+  foreach line $level_lines {
+    puts $line
+  }
 }
 if {$failures > 0} {
   exit 1

@@ -26,10 +26,9 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# STRAPS AND VIAS
-# Every M9 wire and M8 to M9 via of VDD within 8 um of the column, which leaves its bump pins
-# with nothing below them
-set m9 [[ord::get_db_tech] findLayer M9]
+# VIAS
+# Every M8 to M9 via of VDD within 8 um of the column, which leaves its M9 straps and the feed
+# points on them with nothing below
 set removed 0
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -37,22 +36,21 @@ foreach swire [[$block findNet VDD] getSWires] {
     if {abs($x - $column) > 8.0} {
       continue
     }
-    if {[$box isVia]} {
-      set top [[$box getBlockVia] getTopLayer]
-      if {$top eq "NULL"} {
-        set top [[$box getTechVia] getTopLayer]
-      }
-      if {[$top getName] ne "M9"} {
-        continue
-      }
-    } elseif {[$box getTechLayer] ne $m9} {
+    if {![$box isVia]} {
+      continue
+    }
+    set top [[$box getBlockVia] getTopLayer]
+    if {$top eq "NULL"} {
+      set top [[$box getTechVia] getTopLayer]
+    }
+    if {[$top getName] ne "M9"} {
       continue
     }
     odb::dbSBox_destroy $box
     incr removed
   }
 }
-puts "removed $removed M9 wires and vias of VDD at x = $column um"
+puts "removed $removed M8 to M9 vias of VDD at x = $column um"
 if {$removed == 0} {
   exit 1
 }
