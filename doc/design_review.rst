@@ -104,8 +104,9 @@ First review
      - medium
      - The platform's RC settings have no M8 or M9 resistance, and the cluster's IR share runs
        through both.
-     - The project's grid and IR scripts set M8 and M9 from the platform's extraction rules.
-     - Own IR run at 1.25 times the workload power (after routing, not yet run)
+     - The project's IR script takes every layer's resistance, M8 and M9 included, as sign-off
+       sets it.
+     - ``make ir`` at 1.25 times sign-off's workload power, on sign-off's feed points
 
 Second reading
 --------------
