@@ -241,7 +241,8 @@ signoff:
 	$(MAKE) -k own-checks && exit $$status
 endif
 
-# A level's layout, then its sign-off run, whose exit status is kept for the summary above
+# A level's layout, then its sign-off run, which adds its figures to runs/signoff.csv and whose exit
+# status is kept for the summary above
 layout-rxe_tile:
 	$(MAKE) gds views LEVEL=rxe_tile
 layout-rxe_cluster: layout-rxe_tile
@@ -251,7 +252,7 @@ layout-rxe_cluster: layout-rxe_tile
 SIGNOFF_MEMORY ?= 40000000
 signoff-%: layout-%
 	mkdir -p build/signoff
-	ulimit -v $(SIGNOFF_MEMORY); signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*; echo $$? > build/signoff/$*.status
+	ulimit -v $(SIGNOFF_MEMORY); signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$*; echo $$? > build/signoff/$*.status
 
 own-checks: measure ir flat scan-sim xprop model-check $(if $(filter rxe_cluster,$(LEVEL)),gds-trace)
 
