@@ -250,9 +250,15 @@ layout-rxe_cluster: layout-rxe_tile
 # The cluster's lvs can outgrow the machine's memory, so each run is bounded (KiB); a check stopped
 # there fails
 SIGNOFF_MEMORY ?= 40000000
-signoff-%: layout-%
+# Phony targets take no pattern rule, so each level has its own
+define signoff_level
 	mkdir -p build/signoff
-	ulimit -v $(SIGNOFF_MEMORY); signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$*; echo $$? > build/signoff/$*.status
+	ulimit -v $(SIGNOFF_MEMORY); signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(1); echo $$? > build/signoff/$(1).status
+endef
+signoff-rxe_tile: layout-rxe_tile
+	$(call signoff_level,rxe_tile)
+signoff-rxe_cluster: layout-rxe_cluster
+	$(call signoff_level,rxe_cluster)
 
 own-checks: measure ir flat scan-sim xprop model-check $(if $(filter rxe_cluster,$(LEVEL)),gds-trace)
 
