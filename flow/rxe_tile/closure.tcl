@@ -23,6 +23,10 @@ set route_setup_margin 80
 set slew_margin 25
 # Flat timing reads hold inside a block a few ps worse than the block alone
 set hold_margin 15
+# Hold repair leaves a path at least this much setup slack: at global route in the tile's fourth
+# pass it put an HB4xp67 of 142 ps at SS on rpt_ready's fan-out, and the 20 worst setup paths of
+# the extracted tile (-67.0 ps) all ran through it
+set hold_setup_margin 40
 
 # ROUTING
 # Global-route capacity held back, by layer. At 0.15 on every layer the first full pass had no
