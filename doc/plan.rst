@@ -452,11 +452,11 @@ the grid and the IR sources. From the bumps down, the cluster's grid has:
 
 - M9 straps north-south, four under each bump column, so that every bump lands on straps of its
   own net;
-- M8 straps east-west, five pairs to a bump row pitch;
+- M8 straps east-west at the layer's maximum width (2.0 um), five pairs to a bump row pitch;
 - M7 pairs north-south at a quarter of the tile pitch, four over every tile, which cross each of
-  the tile's M6 supply straps;
-- M6 and M5 pairs in the spine, with M5 at 1.35 um pitch over each SRAM to reach its M4 supply
-  pins;
+  the tile's M6 supply straps, and M7 pairs 4.5 um apart over each store SRAM;
+- M6 and M5 pairs in the spine, 1 um clear of the tiles, with M5 at 1.35 um pitch over each SRAM
+  to reach its M4 supply pins;
 - M1 and M2 rails along the rows.
 
 The tile's own grid has M6 pairs across its full width, which are its supply pins, two M5 pairs
