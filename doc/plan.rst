@@ -15,16 +15,16 @@ structure, clocking, floorplan, budgets and the figures that the design must rea
 Levels
 ------
 
-===================  =================  ==========================================
-Item                 Name               Notes
-===================  =================  ==========================================
-top level            ``rxe_cluster``    8 tile instances ``u_tile0`` to ``u_tile7``
-hardened tile        ``rxe_tile``       parameter ``NUM_STATES`` (128; see below)
-modes                ``func``, ``shift``  functional and scan capture; scan shift
-clocks               ``core_clk``       1.000 ns on port ``clk`` in ``func``
-                     ``shift_clk``      5.000 ns on port ``clk`` in ``shift``
-reset                ``rst_n``          active low; see Clocking and reset
-===================  =================  ==========================================
+===================  =====================  ==========================================
+Item                 Name                   Notes
+===================  =====================  ==========================================
+top level            ``rxe_cluster``        8 tile instances ``u_tile0`` to ``u_tile7``
+hardened tile        ``rxe_tile``           parameter ``NUM_STATES`` (128; see below)
+modes                ``func``, ``shift``    functional and scan capture; scan shift
+clocks               ``core_clk``           1.000 ns on port ``clk`` in ``func``
+                     ``shift_clk``          5.000 ns on port ``clk`` in ``shift``
+reset                ``rst_n``              active low; see Clocking and reset
+===================  =====================  ==========================================
 
 Data flow
 ---------
