@@ -100,16 +100,16 @@ Enable, disable and flow clear have length 0 and end on the header beat.
 
 The header is checked first, and a header that fails writes nothing:
 
-==========  ===================================================================  ======
-Code        Case                                                                 Report
-==========  ===================================================================  ======
-1           unknown opcode                                                       one
+==========  ====================================================================  ======
+Code        Case                                                                  Report
+==========  ====================================================================  ======
+1           unknown opcode                                                        one
 2           range past the end: class table with an odd start or start+2L > 256,  one
             rule image with start+L > number of image words (44), or a non-zero
             length on enable, disable or clear
 3           short packet: ``s_axis_tlast`` before L data beats                    one
 4           long packet: a data beat after L data beats without ``s_axis_tlast``  one
-==========  ===================================================================  ======
+==========  ====================================================================  ======
 
 After codes 1 and 2 the rest of the packet, up to ``s_axis_tlast``, is accepted and dropped.
 After codes 3 and 4 the words already written are kept, every tile is disabled (a write targets

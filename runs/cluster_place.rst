@@ -28,15 +28,15 @@ latency and parasitics are estimates). Die 356.0 x 356.9 um, tiles at a 44.5 um 
 
 Setup at SS: WNS -40.1 ps, TNS -465.1 ps; hold at FF +7.9 ps. The five worst paths:
 
-=========  ==================================================================
-Slack (ps) Start and end
-=========  ==================================================================
--40.13     ``u_merge.slot_valid[1]_reg`` to ``sent_tile[2]_reg``
--36.74     ``g_channel[0].u_channel.rst_n_reg`` to ``g_tile[0].u_feed/drained_reg``
--34.77     ``g_channel[0].u_channel.rst_n_reg`` to ``g_tile[0].u_feed/ctx_flow[7]_reg``
--33.90     the same start to ``ctx_flow[6]_reg``
--32.58     the same start to ``ctx_flow[2]_reg``
-=========  ==================================================================
+==========  ==================================================================
+Slack (ps)  Start and end
+==========  ==================================================================
+-40.13      ``u_merge.slot_valid[1]_reg`` to ``sent_tile[2]_reg``
+-36.74      ``g_channel[0].u_channel.rst_n_reg`` to ``g_tile[0].u_feed/drained_reg``
+-34.77      ``g_channel[0].u_channel.rst_n_reg`` to ``g_tile[0].u_feed/ctx_flow[7]_reg``
+-33.90      the same start to ``ctx_flow[6]_reg``
+-32.58      the same start to ``ctx_flow[2]_reg``
+==========  ==================================================================
 
 The reset register of channel 0 fans out to the far feed; a copy per feed is the next fix. The
 global-route estimate overflowed in 135 gcells (M6 63, M4 50). The 16 scan chains (367 and 368

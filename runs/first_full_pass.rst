@@ -1,5 +1,5 @@
 First full pass: clock trees, routing, GDS and sign-off at both levels
-=====================================================================
+======================================================================
 
 Runs tile-first-pass and cluster-first-pass took both levels from placement to GDS with the flow
 of commits 687b7d3 and 397f9e4, and ran ``signoff run`` on each. The results are dirty, as

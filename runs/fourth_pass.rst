@@ -1,5 +1,5 @@
 Fourth pass: the cluster with its density restored, long wires buffered and a setup guard in hold repair
-=======================================================================================================
+========================================================================================================
 
 Session of 2026-12-25, after run cluster-third-pass (``runs/third_pass.rst``). The cluster was
 taken again from synthesis to GDS on the same tile views (tile-second-pass) with the three changes

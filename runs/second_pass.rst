@@ -1,5 +1,5 @@
 Second pass: complete sign-off of the cluster, repair and grid changes
-=====================================================================
+======================================================================
 
 Session of 2026-12-25. The cluster was taken again from synthesis to GDS on the routed tile's views
 (run cluster-second-pass), and ``signoff run`` finished on it for the first time, every check in

@@ -1,5 +1,5 @@
 Sixth pass: the cluster's taps balanced and its SRAMs clocked through buffers of their own
-=========================================================================================
+==========================================================================================
 
 Session of 2026-12-26, after run cluster-fifth-pass (``runs/fifth_pass.rst``). The cluster was
 taken again from its clock tree to GDS with the tree changes of commit f288891, on the same tile

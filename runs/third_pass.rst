@@ -1,5 +1,5 @@
 Third pass: the cluster on the tile's second pass, and both levels signed off again
-=================================================================================
+===================================================================================
 
 Session of 2026-12-25 (second half). The tile of run tile-second-pass (flow of commit 1e6c53f,
 THREADS=12) became the tile that the cluster uses: its GDS, abstract and one timing model a corner
