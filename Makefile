@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 # Full runs
 .PHONY: layout-rxe_tile layout-rxe_cluster signoff-rxe_tile signoff-rxe_cluster placed-views
-.PHONY: synth floorplan pdn place cts groute route final gds views handoff images layout_image flat measure measure-cases ir power-sources ir-cases scan-sim scan-cases gds-trace gds-trace-cases signoff own-checks check ci model formal clean
+.PHONY: synth floorplan pdn place cts groute route eco final gds views handoff images layout_image flat measure measure-cases ir power-sources ir-cases scan-sim scan-cases gds-trace gds-trace-cases signoff own-checks check ci model formal clean
 
 # STAGES
 synth:
@@ -62,10 +62,23 @@ route: groute
 	  $(OPEN) flow/$(LEVEL)/closure.tcl $(wildcard flow/$(LEVEL)/rc.tcl) $(BUILD)/6_groute.odb flow/droute.tcl \
 	  -- $(OPENROAD) flow/droute.tcl
 
+# ECO
+# Repair on the routed layout's extracted parasitics (setup, then slew, capacitance and fanout,
+# then hold), the global router on the nets that it changed, and the detailed router again on every
+# net from its guides. The stage fails once it runs past its time limit. Only the levels listed run
+# it; the others' final stage reads the routed database.
+ECO_LEVELS := rxe_cluster
+ROUTED_DB := $(if $(filter $(LEVEL),$(ECO_LEVELS)),6_eco.odb,6_route.odb)
+export ROUTED_DB
+eco: route
+	$(STAGE) $(BUILD)/6_eco.odb $(BUILD)/logs/6_eco.log \
+	  $(OPEN) flow/$(LEVEL)/closure.tcl $(BUILD)/6_route.odb flow/eco.tcl flow/fill.tcl \
+	  -- timeout --verbose 3h $(OPENROAD) flow/eco.tcl
+
 # The final database, DEF, netlist and SPEF, and the timing reports on extracted parasitics
-final: route
+final: $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 	$(STAGE) $(BUILD)/7_final.odb $(BUILD)/logs/7_final.log \
-	  $(OPEN) $(BUILD)/6_route.odb flow/finish.tcl \
+	  $(OPEN) $(BUILD)/$(ROUTED_DB) flow/finish.tcl \
 	  -- $(OPENROAD) flow/finish.tcl
 
 # GDS: the DEF streamed with the platform's layer map, cells from their own GDS

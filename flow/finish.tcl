@@ -1,5 +1,6 @@
 source flow/open.tcl
-read_db $build/6_route.odb
+# The routed database, or the ECO stage's where the level has one
+read_db $build/$::env(ROUTED_DB)
 set ::clock_tree_built 1
 source $sdc_func
 set block [ord::get_db_block]

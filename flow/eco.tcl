@@ -1,0 +1,190 @@
+source flow/open.tcl
+source flow/$level/closure.tcl
+set reports $build/reports
+set start [clock seconds]
+
+# EXTRACTION OF THE ROUTED DATABASE
+# Extraction rewrites every wire that it reads and drops the router's patches, so it runs on the
+# routed database in a session of its own
+file delete $build/6_route.spef
+exec openroad -no_init -no_splash -exit << "source flow/open.tcl
+read_db $build/6_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_route.spef
+" >& $build/logs/6_eco_extract.log
+
+read_db $build/6_route.odb
+set ::clock_tree_built 1
+source $sdc_func
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set_dont_use [lsearch -all -inline -not $dont_use SDF*]
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_route.spef
+}
+
+# Timing and electrical figures of each corner, as summary lines
+proc eco_summary {file label} {
+  foreach corner {SS FF} {
+    puts $file "$label setup WNS $corner [format %.1f [sta::worst_slack -max -corner $corner]] ps"
+    puts $file "$label setup TNS $corner [format %.1f [sta::total_negative_slack -max -corner $corner]] ps"
+    puts $file "$label hold WNS $corner  [format %.1f [sta::worst_slack -min -corner $corner]] ps"
+    puts $file "$label hold TNS $corner  [format %.1f [sta::total_negative_slack -min -corner $corner]] ps"
+    set report $::reports/eco_${label}_electrical_$corner.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -corner $corner -violators > $report
+    set counts [dict create slew 0 capacitance 0 fanout 0]
+    set check ""
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} {
+        continue
+      }
+      if {[string match "*(VIOLATED)" $line]} {
+        dict incr counts $check
+      }
+    }
+    close $channel
+    dict for {check count} $counts {
+      puts $file "$label $check violations $corner $count"
+    }
+  }
+  puts $file "$label instances [llength [[ord::get_db_block] getInsts]]"
+  flush $file
+}
+
+set summary [open $reports/eco_summary.txt w]
+eco_summary $summary routed
+report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $reports/eco_setup_before.txt
+report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded > $reports/eco_hold_before.txt
+
+# INCREMENTAL GLOBAL ROUTE
+# The router counts the routed wires as blockages and routes only the nets that change
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+remove_fillers
+global_route -start_incremental
+
+# Each placed cell and each signal net's pins before the repair
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set nets [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+# Buffer removal is skipped: on this database it crashed in the resizer (estimateSlewsAfterBufferRemoval)
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Slew, capacitance and fanout repair takes its buffer trees from the source of the estimates: on the
+# routed database's source, the global routes, it stopped with RSZ-0074 (no route to a net's pins).
+# The placement's estimates are made the source, and the extracted parasitics are read again over them.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_route.spef
+}
+repair_design_scan_free
+set hold_buffer_percent [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
+repair_hold $hold_margin $hold_buffer_percent
+
+# LEGALIZATION
+# Only new and resized cells move: every other placed cell is locked while the placer runs
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts $summary "new cells $added"
+puts $summary "resized cells $resized"
+
+source flow/fill.tcl
+
+# Every signal net whose pins were added, removed, resized or moved loses its wires
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts $summary "changed nets $changed"
+flush $summary
+
+# Without -allow_congestion the router would also rip up the routed nets that cross a congested
+# tile and destroy their wires
+global_route -end_incremental -allow_congestion -congestion_iterations 20 \
+  -congestion_report_file $reports/eco_congestion.rpt
+
+# DETAILED ROUTE
+# Every net is routed again from its guides. On the tile, the router's incremental mode (the
+# changed nets routed among fixed wires) left 2,255 markers after seven iterations, the last three
+# without progress, and stopped three times with DRT-1231 (a pin without access point) at cells that
+# the repair had not changed.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_thread_count $threads
+detailed_route \
+  -output_drc $reports/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+write_db $build/6_eco.odb
+
+# EXTRACTION AFTER THE REPAIR
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_eco.spef
+}
+eco_summary $summary repaired
+report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $reports/eco_setup_after.txt
+report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded > $reports/eco_hold_after.txt
+set channel [open $reports/eco_drc.rpt]
+puts $summary "router markers [regexp -all -line {^violation type} [read $channel]]"
+close $channel
+puts $summary "run time [expr {([clock seconds] - $start) / 60}] min"
+close $summary
