@@ -67,7 +67,7 @@ route: groute
 # then hold), the global router on the nets that it changed, and the detailed router again on every
 # net from its guides. The stage fails once it runs past its time limit. Only the levels listed run
 # it; the others' final stage reads the routed database.
-ECO_LEVELS := rxe_cluster
+ECO_LEVELS := rxe_tile rxe_cluster
 ROUTED_DB := $(if $(filter $(LEVEL),$(ECO_LEVELS)),6_eco.odb,6_route.odb)
 export ROUTED_DB
 eco: route

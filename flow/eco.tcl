@@ -93,7 +93,12 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Buffer removal is skipped: on this database it crashed in the resizer (estimateSlewsAfterBufferRemoval)
+# The kit's hold cells may be resized here: hold repair after the tree put an HB4xp67 of 142 ps at SS
+# on rpt_ready's fan-out for 2 ps of hold margin, and the tile's worst setup paths all ran through it
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+set_dont_use $delay_cells
 
 # Slew, capacitance and fanout repair takes its buffer trees from the source of the estimates: on the
 # routed database's source, the global routes, it stopped with RSZ-0074 (no route to a net's pins).
