@@ -66,8 +66,10 @@ route: groute
 # Repair on the routed layout's extracted parasitics (setup, then slew, capacitance and fanout,
 # then hold), the global router on the nets that it changed, and the detailed router again on every
 # net from its guides. The stage fails once it runs past its time limit. Only the levels listed run
-# it; the others' final stage reads the routed database.
-ECO_LEVELS := rxe_tile rxe_cluster
+# it; the others' final stage reads the routed database. No level runs it yet: on the cluster of
+# run cluster-seventh-pass its setup repair stopped with RSZ-0074 (no global route to a pin), and on
+# a copy of the tile of tile-fifth-pass it took setup from -64.6 to -21.5 ps, not to a pass.
+ECO_LEVELS :=
 ROUTED_DB := $(if $(filter $(LEVEL),$(ECO_LEVELS)),6_eco.odb,6_route.odb)
 export ROUTED_DB
 eco: route

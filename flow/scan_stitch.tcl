@@ -157,6 +157,26 @@ proc link_source {pin} {
   }
 }
 
+# Back from a chain's scan output port to the pin that leads only there: the walk stops at the first
+# net with other loads, so that moving the pin to another flop moves no functional load. A repair
+# buffer on the last flop's output that also drove functional logic was moved with the chain in
+# run cluster-seventh-pass, and m_rpt_data[28]_reg took the wrong data.
+proc chain_tail {bterm} {
+  set pin $bterm
+  while {1} {
+    set net [$pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [net_loads $net] > 1} {
+      return $pin
+    }
+    set cell_pins [link_cell_pins [$driver getInst]]
+    if {[llength $cell_pins] == 0} {
+      return $pin
+    }
+    set pin [lindex $cell_pins 0]
+  }
+}
+
 proc is_scan_output {iterm} {
   return [expr {$iterm ne "" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "QN"}]
 }
@@ -225,7 +245,9 @@ proc stitch_by_tree {block chains} {
   set heads {}
   set tails {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    lassign [link_source [$block findBTerm "scan_out\[$chain\]"]] driver tail
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    lassign [link_source $scan_out] driver -
+    set tail [chain_tail $scan_out]
     if {![is_scan_output $driver]} {
       error "scan stitch: scan_out\[$chain\] is not driven by a scan flop"
     }
