@@ -60,7 +60,7 @@ Ports                                   Mode   Outside the cluster, max         
                                                latency ignored
 ``scan_en``, ``test_mode``              func   held at 0
 every input and output                  shift  2,500 ps                            0
-``rst_n`` to the reset synchronizer     shift  not timed (held at 1)
+``rst_n``                               shift  held at 1
 ``scan_en``, ``test_mode``              shift  held at 1
 ======================================  =====  ==================================  =============
 
