@@ -219,3 +219,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 390 router markers after iteration 5; sign-off: 379 markers, 62 drc, 31 lvs shorts
      - 5,635.8 (sign-off)
      - sixth_pass.rst
+   * - tile-fourth-pass
+     - b6a45fc, THREADS=10; router to convergence, chains by clock leaf, output buffers at pins, fitted RC, 80 um wire bound
+     - tile, 128
+     - GDS, views, complete sign-off run (first full run, stopped after the tile)
+     - -67.0 (flow), -63.9 (sign-off, func)
+     - -2,304.8 (flow)
+     - +11.2
+     - 0 (global route)
+     - 0 router markers after iteration 16; sign-off: routing, drc, lvs pass
+     - 4,790.4 (sign-off; 31,373 cells)
+     - seventh_pass.rst
+   * - tile-fifth-pass
+     - d7281f2 (stages from the clock tree on), THREADS=10; hold repair keeps 40 ps of setup slack
+     - tile, 128
+     - GDS, views, complete sign-off run (first full run)
+     - -64.6 (flow), -60.1 (sign-off, func)
+     - -2,201.7 (flow)
+     - +12.9
+     - 0 (global route)
+     - 0 router markers after iteration 16; sign-off: routing, drc, lvs pass
+     - 4,789.4 (sign-off; 31,363 cells, 954 hold cells)
+     - seventh_pass.rst
