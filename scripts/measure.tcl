@@ -353,7 +353,8 @@ set kept {}
 if {[file readable $report]} {
   set channel [open $report]
   foreach line [split [read $channel] \n] {
-    set name [string trimright [lindex [string trimleft $line "# "] 0] :]
+    # The first word, taken as text: a note may hold quotes or braces that a list would not parse
+    set name [string trimright [lindex [regexp -inline {\S+} [string trimleft $line "# "]] 0] :]
     if {[regexp {_(func|shift)$} $name -> other] && $other ne $mode} {
       lappend kept $line
     }
