@@ -241,3 +241,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers after iteration 16; sign-off: routing, drc, lvs pass
      - 4,789.4 (sign-off; 31,363 cells, 954 hold cells)
      - seventh_pass.rst
+   * - cluster-seventh-pass
+     - 646f5b3, THREADS=10, tile views of tile-fifth-pass; chains by clock leaf, reset ports registered, store M7, ECO stage
+     - cluster, 128
+     - detailed route; the ECO stage stopped (RSZ-0074); final and sign-off by hand on the routed database
+     - -17.2 (flow), -17.2 (sign-off, func)
+     - -134.7
+     - +6.4 (flow)
+     - 0 (global route)
+     - 0 router markers after iteration 16; equivalence and gate-level bench fail (scan stitch moved a shared buffer)
+     - -
+     - seventh_pass.rst
+   * - cluster-eighth-pass
+     - 66041ac (stages from placement on), THREADS=10, tile views of tile-fifth-pass; stitch fixed, no ECO
+     - cluster, 128
+     - GDS, complete sign-off run, own checks
+     - -28.7 (flow and sign-off, func)
+     - -358.3
+     - +10.2 (flow), +5.3 (sign-off)
+     - 0 (global route)
+     - 0 router markers after iteration 13; sign-off: routing, drc, lvs pass
+     - 5,267.8 (sign-off; 30,335 cells, 527 hold cells)
+     - seventh_pass.rst

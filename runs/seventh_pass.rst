@@ -1,5 +1,5 @@
 Seventh pass: the first full run, with convergent routing and chains ordered by clock leaf
-=========================================================================================
+==========================================================================================
 
 Session of 2026-12-26, after runs tile-third-pass and cluster-sixth-pass (``runs/fifth_pass.rst``,
 ``runs/sixth_pass.rst``). Both levels were built by ``make -j2 signoff THREADS=10`` (no LEVEL) in
@@ -22,9 +22,9 @@ the tile bounds wire length at 80 um   a repair buffer drove the image words' cl
 (185fb65)                              enables over 128 um (0.576 ns of slew at SS)
 the port gates take the logic's        case 5 of the second reading: both ports could fall between
 reset register (13ba40d, RTL)          clock edges; rst_n to s_axis_tready in shift mode
-rst_n to the synchronizer's            removal -68.3 ps at SS in shift mode; the test protocol
-asynchronous pins untimed in shift     holds rst_n high through shift
-mode (13ba40d)
+rst_n held at 1 in shift mode          removal -68.3 ps at SS in shift mode, then a hold miss
+(13ba40d, then 66041ac)                through the test-mode bypass; the test protocol holds rst_n
+                                       high through shift
 M7 pairs 4.5 um apart over each        VSS 1.864% at store SRAM 5 at the workload's power; 1.501% on
 store SRAM, M8 at 2.0 um (a71623d)     a rebuilt copy of the sixth pass's grid
 chains stitched again by clock leaf    1,851 of the tile's 2,214 hold cells and 2,831 of the
@@ -36,8 +36,8 @@ per-layer RC fitted against            the tile's estimate read 72 ps better tha
 extraction, tile only (afc82b4)        with the fit on the same database
 hold repair keeps 40 ps of setup       tile-fourth-pass: an HB4xp67 on rpt_ready's fan-out set the
 slack in the tile (d7281f2)            20 worst setup paths
-the ECO stage on the cluster (646f5b3) the cluster's 209 slew pins and -27.2 ps of setup in
-                                       cluster-sixth-pass
+the ECO stage on the cluster           the cluster's 209 slew pins and -27.2 ps of setup in
+(646f5b3)                              cluster-sixth-pass
 =====================================  =============================================================
 
 Tile (tile-fourth-pass, then tile-fifth-pass)
@@ -144,3 +144,74 @@ So the run's make stopped. Its routed database was taken on by hand, with the fi
 
 The cluster now places 30,382 standard cells (33,402 in cluster-sixth-pass) with 532 hold cells
 (3,059).
+
+Cluster (cluster-eighth-pass)
+-----------------------------
+
+The cluster again from placement (the stitch's file is an input of that stage), with the stitch fix
+of commit 6dc4dfd, the ECO stage held back, and the shift mode of commit 66041ac for sign-off
+(``make gds LEVEL=rxe_cluster THREADS=10``, then ``signoff run ... -j 8 --record`` under a 40 GB
+memory limit, 31 minutes, then ``make -k own-checks``). Placement was the seventh pass's again.
+Across the re-stitch after the tree, no input pin's source through buffers changed (0 of 58 pins
+whose driver changed, the rest pin swaps and clones).
+
+=====================================  =============================================================
+Stage                                  Result
+=====================================  =============================================================
+clock tree (7 min)                     290 hold cells, setup +6.1 ps, hold +14.2 ps at FF
+global route (14 min)                  no overflow; 1,198 slew buffers on 962 nets; setup +10.3 ps
+                                       and hold +15.0 ps on the estimate; 36 hold cells
+detailed route (21 min, 14 iter.)      24,833, 4,332, 3,400, 513, 268, ... 13, 1, 1, then 0
+extracted timing (``finish.tcl``)      setup -28.7 ps, TNS -358.3 ps at SS; hold +10.2 ps at FF;
+                                       mean register clock arrival 492.5 ps at SS, 304.6 ps at FF;
+                                       30,335 standard cells, 527 of them hold cells
+=====================================  =============================================================
+
+Sign-off: SIGNOFF FAIL, 24 passed; failed: ir and drc, each only because its pending row had
+nothing left to cover ("nothing fails under the pending row rxe_cluster:drc: remove the row");
+open: slack, electrical, levels. The rows went in commits 9cabfd7 and after.
+
+=====================================  ===================  ===================================
+Figure (sign-off)                      cluster-sixth-pass   cluster-eighth-pass
+=====================================  ===================  ===================================
+routing, drc, lvs                      379 markers, 62, 31  pass, pass, pass
+equivalence, gate-level bench          pass                 pass
+setup at SS, func                      -27.2 ps, 37 ep.     -28.7 ps, 38 ep. (0.358 ns in all)
+hold at FF                             +0.9 ps              +5.3 ps
+shift mode                             -384.4 ps, removal   passes (rst_n held at 1)
+                                       -68.3 ps
+slew pins over 0.32 ns, SS and TT      209 and 6            182 and 2
+IR drop at the workload's power        VSS 1.864%           1.502% (10.5 mV), pass
+port registers from the mean           45.1 ps              28.6 ps
+clock-pin slew, skew                   43.1 ps, 91.6 ps     39.7 ps, 74.6 ps
+mean clock arrival at SS               512.3 ps             497.9 ps
+power                                  180.8 mW             181.2 mW
+standard cells (hold cells)            33,402 (3,059)       30,335 (527)
+=====================================  ===================  ===================================
+
+The worst setup paths still run from tile 2's feed ``head_lane`` to ``swap_ready`` and the
+``slot_position`` registers, now without the hotspot of hold cells around them.
+
+Own checks (``make -k own-checks LEVEL=rxe_cluster``, on tile-fifth-pass and cluster-eighth-pass)
+-------------------------------------------------------------------------------------------------
+
+=====================================  =============================================================
+Check                                  Result
+=====================================  =============================================================
+``make ir`` (1.25 times sign-off's     tile VDD 0.686%, VSS 0.658% (limit 0.75%); cluster VDD
+workload power: tile 6.19 mW,          1.635%, VSS 1.877% at store SRAM 0 (limit 2.25%); both
+cluster 181.2 mW)                      levels at the worst tile 1.138% and 1.130% (limit 3%); pass
+``make flat``                          func: setup -99.1 ps at SS (``scan_in[2]`` to tile 1's first
+                                       chain flop), hold +28.5 ps at SS, +11.2 ps at FF; shift:
+                                       setup +1,973 ps, hold +12.8 ps at FF
+``make scan-sim``                      16 chains of 3,064 or 3,065 flops, 0 mismatches
+``make xprop``                         PASS, 4 runs (tile and cluster, RTL and netlists)
+``make model-check``                   FAIL: clock-to-output up to 5.9 ps (SS), 6.0 ps (TT, FF) on
+                                       ``ctx_out[6]`` at 46 fF, against 5 ps; 11.1 ps before
+``make measure``                       pass; it first stopped on a note with quotes kept from an
+                                       earlier failed session, fixed in commit 9cabfd7 and run again
+``make gds-trace``                     PASS: 220 top-level labels, 173 nets, no short or open
+=====================================  =============================================================
+
+Not run: ``make handoff`` (the tile's placement stamp was restored by hand after a stopped rebuild,
+and the hand-off waits for one run from a clean checkout), and a release run.
