@@ -88,7 +88,10 @@ TT      393.3 ps                    not measured                     not measure
 FF      321.3 ps                    227.6 to 334.9 ps                341.3 ps
 ======  ==========================  ===============================  ==========================
 
-All figures are of run cluster-sixth-pass on tile-third-pass, in functional mode. The trunk
+The table's figures are of run cluster-sixth-pass on tile-third-pass, in functional mode. In the
+first full run (cluster-eighth-pass on tile-fifth-pass) sign-off reads the cluster's mean clock
+arrival at 497.9 ps at SS, 377.0 ps at TT and 307.4 ps at FF, the tile's at 326.7 ps at SS, and
+the port registers within 28.6 ps of the mean. The trunk
 reaches the tiles' clock pins at up to 211.0 ps at SS and 148.7 ps at FF (``make measure``), and
 the tile's own mean insertion is 331.8 ps at SS, 253.9 ps at TT and 209.7 ps at FF (sign-off,
 tile-third-pass). The spine's registers are balanced against the tiles' registers, so the
@@ -161,12 +164,10 @@ The shift protocol is:
 4. Capture with ``scan_en`` at 0. The functional constraints time capture with ``scan_en`` and
    ``test_mode`` at 0. No constraint times a capture with ``test_mode`` at 1.
 
-``make scan-sim`` traces every chain in the final netlists of cluster-sixth-pass and
-tile-third-pass and shifts 3,321 bits through each: 0 mismatches in all 16 chains. No capture
-pattern has been generated or simulated. In shift mode, sign-off of cluster-sixth-pass reads
-setup -384.4 ps at SS on the path from ``rst_n`` to ``s_axis_tready``, and -68.3 ps of removal
-at the reset synchronizer. Both start at ``rst_n``, which the protocol holds at 1, and both are
-open items.
+``make scan-sim`` traces every chain in the final netlists of cluster-eighth-pass and
+tile-fifth-pass and shifts 3,321 bits through each: 0 mismatches in all 16 chains. No capture
+pattern has been generated or simulated. In shift mode, with ``rst_n`` held at 1, sign-off of
+cluster-eighth-pass meets setup (+1,972 ps at SS) and hold (+5.3 ps at FF).
 
 Power
 -----
@@ -179,9 +180,10 @@ bump map, the strap and via plan and the IR figures are in *Radomir-RXE power gr
 
 The IR budget is 3% per rail at 1.25 times the peak workload's power, 2.25% of it for the
 cluster's own grid (bumps to tile pins and spine cells) and 0.75% inside the tiles. Sign-off of
-cluster-sixth-pass reads 1.697% on VDD and 1.864% on VSS at the workload's own power, against the
-cluster's 1.8%, so VSS is over its share. The workload draws 180.8 mW at TT (sign-off,
-cluster-sixth-pass), an estimate.
+cluster-eighth-pass reads 1.502% on the worse rail at the workload's own power, against the
+cluster's 1.8%, and the own analysis at 1.25 times reads 1.877% for the cluster and 1.130% to
+1.138% for both levels at the worst tile. The workload draws 181.2 mW at TT (sign-off,
+cluster-eighth-pass), an estimate.
 
 Estimates
 ---------
