@@ -92,6 +92,19 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# The resizer builds its buffer trees from the source of the estimates. On the routed database that
+# source is the global routes, and both the slew repair (tile) and the setup repair (cluster, at a
+# gate of tile 2's feed) stopped with RSZ-0074 (no route to a net's pins). The placement's estimates
+# are made the source, and the extracted parasitics are read again over them: unchanged nets keep
+# their extracted values, and nets that a repair changes are estimated from placement.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_route.spef
+}
+
+# Slew, capacitance and fanout first, so that setup repair starts from legal slews
+repair_design_scan_free
+
 # Buffer removal is skipped: on this database it crashed in the resizer (estimateSlewsAfterBufferRemoval)
 # The kit's hold cells may be resized here: hold repair after the tree put an HB4xp67 of 142 ps at SS
 # on rpt_ready's fan-out for 2 ps of hold margin, and the tile's worst setup paths all ran through it
@@ -99,17 +112,9 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 set_dont_use $delay_cells
-
-# Slew, capacitance and fanout repair takes its buffer trees from the source of the estimates: on the
-# routed database's source, the global routes, it stopped with RSZ-0074 (no route to a net's pins).
-# The placement's estimates are made the source, and the extracted parasitics are read again over them.
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_route.spef
-}
-repair_design_scan_free
 set hold_buffer_percent [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
 repair_hold $hold_margin $hold_buffer_percent
+eco_summary $summary estimated
 
 # LEGALIZATION
 # Only new and resized cells move: every other placed cell is locked while the placer runs
