@@ -139,20 +139,37 @@ model-check-cases:
 # SDCs by mode, and the tile's abstract and timing models, the very files that the cluster read.
 # The platform's extraction rules have one process corner, so one SPEF a level serves SS, TT and FF.
 # The hand-off builds nothing: a stage's stamp holds THREADS, so a stage target run with other
-# THREADS than the run's would rebuild both levels. A checkpoint without its stage's stamp, or older
-# than the one before it in the order that one run writes them, is not of that run. The final stage
-# writes its netlist and SPEF beside its stamped database.
+# THREADS than the run's would rebuild both levels. A level's checkpoints are of one run when each
+# has its stage's stamp and none is older than the one before it. The final stage's netlist and
+# SPEF, the GDS and the tile's views are each made from the final database, in any order among
+# themselves, so each must be newer than the routed database that the final stage read. The
+# cluster's synthesis must be newer than every tile view that it read.
 HANDOFF := build/handoff
-handoff_stages = 1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_groute.odb 6_route.odb $(if $(filter $(1),$(ECO_LEVELS)),6_eco.odb) 7_final.odb 7_final.v 7_final.spef 7_final.gds
+handoff_chain = 1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_groute.odb 6_route.odb $(if $(filter $(1),$(ECO_LEVELS)),6_eco.odb) 7_final.odb
+handoff_routed = build/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),6_eco.odb,6_route.odb)
 TILE_MODELS := $(addprefix build/rxe_tile/views/rxe_tile,.lef _slow.lib _typical.lib _fast.lib)
-HANDOFF_RUN := $(addprefix build/rxe_tile/,$(call handoff_stages,rxe_tile)) $(TILE_MODELS) $(addprefix build/rxe_cluster/,$(call handoff_stages,rxe_cluster))
+handoff_products = $(addprefix build/$(1)/,7_final.v 7_final.spef 7_final.gds) $(if $(filter rxe_tile,$(1)),$(TILE_MODELS))
 handoff:
-	@previous=; \
-	for file in $(HANDOFF_RUN); do \
-	  case $$file in */7_final.v|*/7_final.spef) stamp=$$file;; *) stamp=$$file.sha256;; esac; \
-	  if [ ! -f $$file ] || [ ! -f $$stamp ]; then echo "handoff: $$file or its stage's stamp is missing" >&2; exit 1; fi; \
-	  if [ -n "$$previous" ] && [ $$file -ot $$previous ]; then echo "handoff: $$file is older than $$previous, so they are not of one run" >&2; exit 1; fi; \
-	  previous=$$file; \
+	@for level in rxe_tile rxe_cluster; do \
+	  case $$level in \
+	    rxe_tile) chain="$(addprefix build/rxe_tile/,$(call handoff_chain,rxe_tile))"; products="$(call handoff_products,rxe_tile)"; routed=$(call handoff_routed,rxe_tile);; \
+	    rxe_cluster) chain="$(addprefix build/rxe_cluster/,$(call handoff_chain,rxe_cluster))"; products="$(call handoff_products,rxe_cluster)"; routed=$(call handoff_routed,rxe_cluster);; \
+	  esac; \
+	  previous=; \
+	  for file in $$chain $$products; do \
+	    case $$file in */7_final.v|*/7_final.spef) stamp=$$file;; *) stamp=$$file.sha256;; esac; \
+	    if [ ! -f $$file ] || [ ! -f $$stamp ]; then echo "handoff: $$file or its stage's stamp is missing" >&2; exit 1; fi; \
+	  done; \
+	  for file in $$chain; do \
+	    if [ -n "$$previous" ] && [ $$file -ot $$previous ]; then echo "handoff: $$file is older than $$previous, so they are not of one run" >&2; exit 1; fi; \
+	    previous=$$file; \
+	  done; \
+	  for file in $$products; do \
+	    if [ $$file -ot $$routed ]; then echo "handoff: $$file is older than $$routed, so they are not of one run" >&2; exit 1; fi; \
+	  done; \
+	done; \
+	for file in $(TILE_MODELS); do \
+	  if [ build/rxe_cluster/1_synth.v -ot $$file ]; then echo "handoff: build/rxe_cluster/1_synth.v is older than $$file, so they are not of one run" >&2; exit 1; fi; \
 	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rxe_tile $(HANDOFF)/rxe_cluster
