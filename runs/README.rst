@@ -263,3 +263,36 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers after iteration 13; sign-off: routing, drc, lvs pass
      - 5,267.8 (sign-off; 30,335 cells, 527 hold cells)
      - seventh_pass.rst
+   * - cluster-eco-trial-1
+     - ac632e7 ECO stage on a copy of cluster-eighth-pass's routed database, THREADS=5
+     - cluster, 128
+     - ECO (repair, every net routed again, extraction)
+     - -18.2 (flow, extracted)
+     - -27.4
+     - +14.7 (flow)
+     - -
+     - 0 router markers; 40 slew pins over 0.32 ns at SS (182 before)
+     - -
+     - release_1_0.rst
+   * - cluster-eco-trial-2
+     - ac632e7 ECO stage on trial 1's result, setup margin 40 ps, THREADS=5
+     - cluster, 128
+     - ECO
+     - -34.2 (flow, extracted)
+     - -236.5
+     - +14.2 (flow)
+     - -
+     - 0 router markers; 7 slew pins over 0.32 ns at SS
+     - -
+     - release_1_0.rst
+   * - tile-sixth-pass
+     - ac632e7, THREADS=10, clean checkout, empty build; ECO stage
+     - tile, 128
+     - GDS, views, complete sign-off run (release 1.0 run)
+     - -23.8 (flow), -22.4 (sign-off, func)
+     - -58.2 (flow)
+     - +13.7
+     - 0 (global route)
+     - 0 router markers after 10 iterations, 0 after the ECO's 8; sign-off: routing, drc, lvs pass
+     - 4,802.6 (sign-off; 31,469 cells, 1,040 hold cells)
+     - release_1_0.rst

@@ -1,0 +1,86 @@
+Release 1.0: one full run from a clean checkout
+===============================================
+
+Session of 2026-12-26, after the first full run (``runs/seventh_pass.rst``). Commit ac632e7 was
+checked out into a new worktree whose build folder was a new, empty folder, and
+``make -j2 signoff THREADS=10`` ran once, without LEVEL and without a restart: the tile (run
+tile-sixth-pass), its LEF and its Liberty models (one corner a session), the cluster on those views
+(run cluster-ninth-pass), sign-off on both levels in both modes (figures into
+``runs/signoff.csv``), then the own checks. ``make handoff`` then packed both levels from that
+build. Every figure in this record comes from that run unless a line names another.
+
+Change since the first full run
+-------------------------------
+
+=====================================  =============================================================
+Change (commit)                        Cause
+=====================================  =============================================================
+the ECO stage runs at both levels      setup at both levels and the cluster's 182 slew pins were
+(ac632e7)                              left by repair on estimated parasitics
+the resizer takes the placement's      on the routed database the estimates' source is the global
+estimates as its source in the ECO,    routes, and setup repair on the cluster of
+under the extracted parasitics         cluster-seventh-pass stopped with RSZ-0074 (no route to a
+(ac632e7)                              pin of a gate in tile 2's feed)
+slew repair ahead of setup repair in   setup repair then starts from legal slews
+the ECO (ac632e7)
+=====================================  =============================================================
+
+Before the run, the changed ECO stage was tried on a copy of cluster-eighth-pass's routed
+database with 5 threads, with these results from the stage's own summary
+(``reports/eco_summary.txt``; flow extraction, SS):
+
+==============================  ==============  ==============  ==============
+Figure                          routed          after repair,   after routing
+                                                estimated       and extraction
+==============================  ==============  ==============  ==============
+setup WNS, round 1 (10 ps)      -28.7 ps        +11.3 ps        -18.2 ps
+slew pins over 0.32 ns, SS      182             5               40
+setup WNS, round 2 (40 ps)      -18.2 ps        +1.4 ps         -34.2 ps
+slew pins over 0.32 ns, SS      40              9               7
+==============================  ==============  ==============  ==============
+
+Round 2 ran the stage again on round 1's result with a setup margin of 40 ps in place of 10. The
+stage routes every net again from its guides (the incremental route stopped with DRT-1231), so
+each round moves wires that it did not repair: round 2's repair met +1.4 ps on its estimate, and
+routing again moved the worst path to tile 2's feed (``head_lane`` to ``slot_position[5]``,
+-34.2 ps). Repeated rounds therefore do not converge; the release run uses one round.
+
+Tile (tile-sixth-pass)
+----------------------
+
+=====================================  ============================================================
+Stage                                  Result
+=====================================  ============================================================
+synthesis                              26,772 cells, 42 s
+placement, tree                        581 s, 161 s; after the tree setup +11.7 ps (estimate),
+                                       hold +13.9 ps at FF, 16 chains of 1,349 flops
+global route and repair                no overflow; -10.6 ps on the global-route estimate
+detailed route                         0 markers after 10 iterations (1,724 s)
+ECO                                    extracted setup -64.6 ps before, -15.0 ps on the repair's
+                                       estimate, -23.8 ps after routing every net again (0 markers,
+                                       8 iterations, 1,534 s); 106 new cells, 24 resized
+=====================================  ============================================================
+
+Sign-off (``signoff run signoff/rxe_tile.toml``): SIGNOFF OPEN, 26 passed, open: slack only::
+
+    OPEN  slack        29 of 30 items passed, 103 s
+            fail setup/func/SS: -0.022368 ns (at least 0), rst_n to cv_ready_reg/D; 3 of 10985 endpoints miss, by 0.05523 ns in all
+
+- setup -22.4 ps at SS on 3 endpoints: ``rst_n`` to ``cv_ready_reg`` (-22.4 ps) and
+  ``ctx_idle_reg`` (-21.7 ps), and ``g_counter[0].counter_word[39]`` to
+  ``g_segment[0].exit_choice[9]`` (-11.2 ps); +80.8 ps
+  at TT, +138.3 ps at FF; hold +29.2 ps at SS, +13.7 ps at FF; shift mode passes
+  (+1,577.6 ps setup at SS).
+- The hold cell of tile-fifth-pass on ``rpt_ready``'s fan-out is gone from the worst paths: the ECO
+  may resize the kit's hold cells.
+- The last paths: synthesis folds the synchronous reset into the ready and idle logic, which the
+  placer puts about 77 um up the tile beside the queue state; ``rst_n`` enters at the south edge
+  (38.2, 0 um) and its path ends at the port registers (``cv_ready_reg`` at 2.9, 5.9 um). In
+  sign-off's worst path the capture clock reaches ``cv_ready_reg`` at 277.6 ps, 72.6 ps before the
+  register clock that the input budget counts from (350.2 ps), both with the setup check's
+  derates.
+- clocks: mean arrival 325.2 ps at SS, port registers within 42.4 ps of the mean (bound 50 ps),
+  clock-pin slew 39.4 ps at TT.
+- electrical, routing, drc, lvs, ir (0.547% VDD, 0.524% VSS), power (6.198 mW at TT on the
+  workload) pass.
+- 31,469 placed cells, 1,040 of them the kit's hold cells; cell area 4,802.6 um2 (64.5%).
