@@ -2,14 +2,15 @@ Integration notes
 =================
 
 These notes are for the chip team that places the cluster. Each figure names the run that gave
-it: tile-third-pass for the tile, and cluster-sixth-pass for the cluster, which is built on that
-tile's views. Neither run is signed off. Figures that rest on the SRAMs' typical-only models are
-marked as estimates.
+it: unless a line says otherwise, the release 1.0 run, tile-sixth-pass for the tile and
+cluster-ninth-pass for the cluster, which is built on that tile's views (commit ac632e7, record
+*Release 1.0: one full run from a clean checkout*). Neither level is signed off. Figures that
+rest on the SRAMs' typical-only models are marked as estimates.
 
 Outline and pins
 ----------------
 
-The cluster is a hard block of 355.968 x 356.940 um (run cluster-sixth-pass). Its signals use M1
+The cluster is a hard block of 355.968 x 356.940 um (run cluster-ninth-pass). Its signals use M1
 to M7, and M8 and M9 carry only the supply. The eight tiles stand in a row along the north edge
 at a 44.496 um pitch, with 4.374 um channels between them. The core lies 2.160 um in from every
 edge, so two clusters placed side by side leave 4.320 um between their nearest tiles.
@@ -83,22 +84,18 @@ registers, and the mean at the tiles' registers through each tile's own tree.
 Corner  Mean at the cluster's       Cluster registers, least to      Mean at the tiles'
         registers (sign-off)        greatest (``make flat``)         registers (``make flat``)
 ======  ==========================  ===============================  ==========================
-SS      517.9 ps                    372.7 to 560.1 ps                529.7 ps
-TT      393.3 ps                    not measured                     not measured
-FF      321.3 ps                    227.6 to 334.9 ps                341.3 ps
+SS      503.8 ps                    339.3 to 567.6 ps                519.4 ps
+TT      381.5 ps                    not measured                     not measured
+FF      311.2 ps                    205.3 to 341.8 ps                333.4 ps
 ======  ==========================  ===============================  ==========================
 
-The table's figures are of run cluster-sixth-pass on tile-third-pass, in functional mode. In the
-first full run (cluster-eighth-pass on tile-fifth-pass) sign-off reads the cluster's mean clock
-arrival at 497.9 ps at SS, 377.0 ps at TT and 307.4 ps at FF, the tile's at 326.7 ps at SS, and
-the port registers within 28.6 ps of the mean. The trunk
-reaches the tiles' clock pins at up to 211.0 ps at SS and 148.7 ps at FF (``make measure``), and
-the tile's own mean insertion is 331.8 ps at SS, 253.9 ps at TT and 209.7 ps at FF (sign-off,
-tile-third-pass). The spine's registers are balanced against the tiles' registers, so the
-cluster's insertion is the tile's plus the trunk to the tile pins, above the plan's target of
-250 ps. The port registers lie within 45.1 ps of the mean at SS, inside sign-off's bound of
-50 ps and outside the plan's 30 ps. Neither figure meets the plan yet, and both may change with
-the next run.
+The table's figures are in functional mode. The trunk reaches the tiles' clock pins at up to
+210.1 ps at SS and 146.3 ps at FF (``make measure``), and the tile's own mean insertion is
+325.2 ps at SS, 248.5 ps at TT and 205.1 ps at FF (the tile's sign-off). The spine's registers are
+balanced against the tiles' registers, so the cluster's insertion is the tile's plus the trunk to
+the tile pins, above the plan's target of 250 ps. The port registers lie within 32.2 ps of the
+mean at SS, inside sign-off's bound of 50 ps and outside the plan's 30 ps. Neither figure meets
+the plan.
 
 Reset
 -----
@@ -144,7 +141,7 @@ Chain                   From and to                 Through
                         ``scan_out[2t+1]``          of the spine's scan flops
 ======================  ==========================  ==========================================
 
-In the final netlists of runs cluster-sixth-pass and tile-third-pass every tile chain holds
+In the final netlists of runs cluster-ninth-pass and tile-sixth-pass every tile chain holds
 1,349 flops and every spine share 366, except 367 in chains 7 and 15. A chain is therefore 3,064
 flops long, and chains 7 and 15 are 3,065.
 
@@ -164,26 +161,26 @@ The shift protocol is:
 4. Capture with ``scan_en`` at 0. The functional constraints time capture with ``scan_en`` and
    ``test_mode`` at 0. No constraint times a capture with ``test_mode`` at 1.
 
-``make scan-sim`` traces every chain in the final netlists of cluster-eighth-pass and
-tile-fifth-pass and shifts 3,321 bits through each: 0 mismatches in all 16 chains. No capture
+``make scan-sim`` traces every chain in the final netlists of cluster-ninth-pass and
+tile-sixth-pass and shifts 3,321 bits through each: 0 mismatches in all 16 chains. No capture
 pattern has been generated or simulated. In shift mode, with ``rst_n`` held at 1, sign-off of
-cluster-eighth-pass meets setup (+1,972 ps at SS) and hold (+5.3 ps at FF).
+cluster-ninth-pass meets setup (+1,987.3 ps at SS) and hold (+0.7 ps at FF).
 
 Power
 -----
 
 The cluster is fed from 49 package bumps in a staggered array at 50 um pitch, 25 VDD and 24 VSS,
-VDD and VSS alternating along each row (run cluster-sixth-pass). The supply pins are on M9 under
+VDD and VSS alternating along each row (run cluster-ninth-pass). The supply pins are on M9 under
 the bumps: four boxes of 1.6 x 16 um under each bump, on the four M9 straps of its column. The
 floorplan writes the bump positions from the die outline, so a change of outline moves them. The
 bump map, the strap and via plan and the IR figures are in *Radomir-RXE power grid*.
 
 The IR budget is 3% per rail at 1.25 times the peak workload's power, 2.25% of it for the
 cluster's own grid (bumps to tile pins and spine cells) and 0.75% inside the tiles. Sign-off of
-cluster-eighth-pass reads 1.502% on the worse rail at the workload's own power, against the
-cluster's 1.8%, and the own analysis at 1.25 times reads 1.877% for the cluster and 1.130% to
-1.138% for both levels at the worst tile. The workload draws 181.2 mW at TT (sign-off,
-cluster-eighth-pass), an estimate.
+cluster-ninth-pass reads 1.501% on the worse rail at the workload's own power, against the
+cluster's 1.8%, and the own analysis at 1.25 times reads 1.877% for the cluster and 1.129% to
+1.136% for both levels at the worst tile. The workload draws 181.3 mW at TT (sign-off,
+cluster-ninth-pass), an estimate.
 
 Estimates
 ---------
@@ -195,6 +192,6 @@ derate. These figures rest on them and are estimates:
   to output time (218 ps in the view, timed as 240 ps) and their 50 ps of setup and hold;
 - the lead of each SRAM's clock on its launching registers, which the clock tree sets against
   the view's hold time;
-- the cluster's power (180.8 mW, of which 165.7 mW in the tiles and SRAMs), in which each SRAM
+- the cluster's power (181.3 mW, of which 166.5 mW in the tiles and SRAMs), in which each SRAM
   counts with its view's power plus the specification's 4.0 mW (256 x 128) or 1.5 mW (256 x 32);
 - every IR figure of the cluster, which takes that power.

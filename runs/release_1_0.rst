@@ -84,3 +84,85 @@ Sign-off (``signoff run signoff/rxe_tile.toml``): SIGNOFF OPEN, 26 passed, open:
 - electrical, routing, drc, lvs, ir (0.547% VDD, 0.524% VSS), power (6.198 mW at TT on the
   workload) pass.
 - 31,469 placed cells, 1,040 of them the kit's hold cells; cell area 4,802.6 um2 (64.5%).
+
+Cluster (cluster-ninth-pass, on the views of tile-sixth-pass)
+-------------------------------------------------------------
+
+=====================================  ============================================================
+Stage                                  Result
+=====================================  ============================================================
+synthesis                              23,758 cells, 24 s
+placement                              838 s; setup -70.8 ps on placement's estimate
+tree                                   388 s; setup +9.6 ps (estimate), hold +12.8 ps at FF,
+                                       16 chains of 366 or 367 spine flops
+global route and repair                no overflow; setup +10.3 ps on the global-route estimate
+                                       (908 s)
+detailed route                         0 markers after 5 iterations (1,289 s)
+ECO                                    extracted setup -19.5 ps and 177 slew pins at SS before;
+                                       -8.7 ps and 1 slew pin on the repair's estimate; +3.8 ps,
+                                       hold +13.2 ps at FF and 16 slew pins after routing every net
+                                       again (0 markers, 5 iterations, 1,287 s); 139 new cells,
+                                       30 resized
+=====================================  ============================================================
+
+Sign-off (``signoff run signoff/rxe_cluster.toml --record``), as the run made it: SIGNOFF FAIL,
+26 passed; failed: slack; open: electrical, levels. Slack failed only on its pending row, which
+had nothing left to cover::
+
+    FAIL  slack        39 of 40 items passed, 138 s
+            fail pending/*: nothing fails under the pending row rxe_cluster:slack: remove the row
+    OPEN  electrical   11 of 13 items passed, 137 s
+            fail slew/func/SS: 16 pins over; worst _16176_/A 0.3474 ns (at most 0.32), _13417_/A 0.3392 ns (at most 0.32)
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail rxe_tile: build/signoff/rxe_tile/report.json says OPEN
+
+- setup +3.8 ps at SS (``g_tile[2].u_feed/head_lane_reg`` to ``slot_position[1]_reg``),
+  +137.1 ps at TT, +208.3 ps at FF; hold +21.5 ps at SS, +20.0 ps at TT, +0.7 ps at FF
+  (``s_axis_tdata[48]`` to ``u_ingress.data_entry[48]_reg``); shift mode +1,987.3 ps setup at SS.
+- clocks: mean arrival 503.8 ps at SS, 381.5 ps at TT, 311.2 ps at FF; port registers within
+  32.2 ps of the mean (bound 50 ps); clock-pin slew 39.0 ps at TT.
+- routing, drc, lvs, equivalence, gate-level bench, ir (1.308% VDD, 1.501% VSS at the store
+  SRAMs), power (181.3 mW at TT on the workload) pass.
+- 30,529 placed cells of the cluster's own, 538 of them hold cells; 220,524 logic cells at all
+  levels; cell area 5,297.9 um2.
+
+The row was removed at commit b6c8490, and sign-off ran again on the same databases at that
+commit (below).
+
+Own checks
+----------
+
+``make signoff`` ran every own check with ``make -k``:
+
+=====================  ======  =================================================================
+Check                  Result  Figures
+=====================  ======  =================================================================
+``make measure``       pass    tile: start utilization 53.99%, aspect 5.000, SLVT 0%; cluster:
+                               channels 4.374 um, SLVT 0%; clock figures reported, not judged
+``make ir``            pass    at 1.25 times the workload's power: tile 0.684% VDD, 0.656% VSS;
+                               cluster 1.635% VDD, 1.877% VSS; both levels at the worst tile
+                               1.136% (VDD, tile 3) and 1.129% (VSS, tile 2), against 3%
+``make flat``          report  functional: setup -16.3 ps at SS (``scan_in[15]`` to tile 7's
+                               chain head, a scan path timed in functional mode), then -11.2 ps
+                               (the tile's own ``exit_choice[9]`` path); hold +22.6 ps at SS,
+                               +10.2 ps at FF; shift: setup +1,988.0 ps, hold +13.7 ps at FF
+``make scan-sim``      pass    16 chains, 0 mismatches
+``make xprop``         pass    tile and cluster, RTL and final netlists
+``make model-check``   fail    clock-to-output up to 5.7 ps (SS, TT 5.6, FF 5.7) early at
+                               46 fF against the 5 ps tolerance; setup and hold agree
+``make gds-trace``     pass    0 shorts, 0 opens, 173 labelled nets
+=====================  ======  =================================================================
+
+``make signoff`` therefore exited with an error: the cluster's sign-off failed on the stale row
+and model-check failed. The run took 3 h 29 min (12:30 to 15:59 UTC).
+
+Hand-off
+--------
+
+``make handoff`` first refused the run: the parallel make had written the tile's LEF abstract
+before its GDS, and the check wanted every file newer than the one listed before it. Commit
+a100291 checks each level's stage checkpoints in order, and the netlist, SPEF, GDS and views
+each against the routed database that the final stage read. ``make handoff`` of that commit then
+packed the run's files into ``build/handoff`` (340 MB, 14 files with a MANIFEST of their
+SHA-256). It was seen to refuse the run with one tile view, and once with the cluster's
+tree checkpoint, dated before their predecessors.
