@@ -143,15 +143,34 @@ Check                  Result  Figures
                                cluster 1.635% VDD, 1.877% VSS; both levels at the worst tile
                                1.136% (VDD, tile 3) and 1.129% (VSS, tile 2), against 3%
 ``make flat``          report  functional: setup -16.3 ps at SS (``scan_in[15]`` to tile 7's
-                               chain head, a scan path timed in functional mode), then -11.2 ps
-                               (the tile's own ``exit_choice[9]`` path); hold +22.6 ps at SS,
-                               +10.2 ps at FF; shift: setup +1,988.0 ps, hold +13.7 ps at FF
+                               chain head, a scan path timed in functional mode), -11.2 ps
+                               (the tile's own ``exit_choice[9]`` path, in every tile) and
+                               -9.3 ps (tile 2's ``cv_ready_reg`` to its feed's
+                               ``slot_position[1]_reg``); hold +22.6 ps at SS, +10.2 ps at FF;
+                               shift: setup +1,988.0 ps, hold +13.7 ps at FF
 ``make scan-sim``      pass    16 chains, 0 mismatches
 ``make xprop``         pass    tile and cluster, RTL and final netlists
 ``make model-check``   fail    clock-to-output up to 5.7 ps (SS, TT 5.6, FF 5.7) early at
                                46 fF against the 5 ps tolerance; setup and hold agree
 ``make gds-trace``     pass    0 shorts, 0 opens, 173 labelled nets
 =====================  ======  =================================================================
+
+The -9.3 ps boundary path is one that the cluster's own timing, which reads tile 2 through the
+tile's model, gives +11.3 ps (the flow's STA on the final database and SPEF; sign-off's worst
+setup in that feed is +3.8 ps on another path). The model gives ``cv_ready`` at the tile's pin at
+815.7 ps; flat timing gives it at the port buffer's output at 835.2 ps, 19.5 ps later. The
+cluster's trunk reaches the tile's ``clk`` pin at 78.1 ps of slew at SS, where the tile's
+constraints, and so its sign-off and its model, assume the 25.6 ps of a BUFx2: the tile's root
+clock buffer takes about 45 ps in flat timing (the pin's arrival taken from the cluster's own
+timing) against 31.6 ps in the tile's sign-off. The model's
+clock-to-output error at 46 fF (``make model-check``, up to 5.7 ps) comes on top where the load
+is heavy. In flat timing the path leaves ``cv_ready_reg``'s QN at 139 ps of slew (10.4 fF on an
+SDFHx1) and passes an INVx1 and the port buffer before the feed's logic::
+
+     3   10.40  139.05  118.18  666.92 ^ u_tile2/cv_ready_reg/QN (SDFHx1_ASAP7_75t_L)
+     3   11.56  126.19   93.10  760.01 v u_tile2/_25622_/Y (INVx1_ASAP7_75t_L)
+     3    5.42   41.10   75.15  835.16 v u_tile2/output5562/Y (BUFx2_ASAP7_75t_R)
+                                 -9.31   slack (VIOLATED)
 
 ``make signoff`` therefore exited with an error: the cluster's sign-off failed on the stale row
 and model-check failed. The run took 3 h 29 min (12:30 to 15:59 UTC).

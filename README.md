@@ -33,7 +33,8 @@ hand-off rule only; no stage's input differs from ac632e7. Earlier runs are list
   electrical (16 pins over the slew limit at SS) and levels (the tile is not a pass). The row was
   removed at commit b6c8490; sign-off of the same databases at that commit is given in the record.
 - own checks: all pass except `make model-check` (5.7 ps against its 5 ps tolerance); `make
-  flat` reports -16.3 ps of functional setup on a scan path.
+  flat` reports functional setup down to -16.3 ps (a scan path) and -9.3 ps on a boundary path
+  into tile 2's feed.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
@@ -49,7 +50,7 @@ hand-off rule only; no stage's input differs from ac632e7. Earlier runs are list
 | clock insertion | plan: under 250 ps at the top | tile mean 325.2 ps at SS; cluster registers' mean 503.8 ps at SS (tile pins reached at up to 210.1 ps) | signoff, `make measure` |
 | static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.547% VDD, 0.524% VSS; cluster 1.308% VDD, 1.501% VSS (10.5 mV, at store SRAM 0) | signoff |
 | static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.684% VDD, 0.656% VSS; cluster 1.635% VDD, 1.877% VSS; both levels at the worst tile 1.136% (VDD) and 1.129% (VSS), on sign-off's workload power (tile 6.198 mW, cluster 181.3 mW), feed points and resistances | `make ir` |
-| flat timing of the whole cluster | reported per mode and corner | functional: setup -16.3 ps at SS from `scan_in[15]` to tile 7's chain head (a scan path timed in functional mode), then -11.2 ps on the tile's own `exit_choice` path; hold +22.6 ps at SS, +10.2 ps at FF; shift: setup +1,988.0 ps, hold +13.7 ps at FF; mean clock latency 503.1 ps at the cluster's registers and 519.4 ps at the tiles' at SS | `make flat` |
+| flat timing of the whole cluster | reported per mode and corner | functional: setup -16.3 ps at SS from `scan_in[15]` to tile 7's chain head (a scan path timed in functional mode), -11.2 ps on the tile's own `exit_choice` path in every tile, and -9.3 ps from tile 2's `cv_ready_reg` to its feed's `slot_position[1]_reg`, a boundary path that the cluster's sign-off passes through the tile's model; hold +22.6 ps at SS, +10.2 ps at FF; shift: setup +1,988.0 ps, hold +13.7 ps at FF; mean clock latency 503.1 ps at the cluster's registers and 519.4 ps at the tiles' at SS | `make flat` |
 | scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches | `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes: tile and cluster, RTL and final netlists | `make xprop` |
 | tile timing model against the routed tile | within 5 ps at loads up to 46 fF | setup and hold at every input agree; clock-to-output up to 5.7 ps at SS (`scan_out[1]`), 5.6 ps at TT and 5.7 ps at FF (`ctx_out[54]`) early at 46 fF, so the check fails at its 5 ps tolerance | `make model-check` |
@@ -70,7 +71,7 @@ mutants; the gate-level bench; the protocol models and the offset proof; both le
 designed floorplans with the planned clock trunks, routed to no router marker, repaired by the ECO
 stage on extracted parasitics, with GDS and complete sign-off runs in both modes; at both levels
 equivalence, routing, drc, lvs, clocks, IR drop at the workload's power and the gate-level bench
-pass in sign-off; the cluster's timing passes in every mode and corner, and the tile passes every
+pass in sign-off; the cluster's timing passes in sign-off in every mode and corner, and the tile passes every
 electrical check; the project's own checks, each seen to fail on a bad input; the hand-off from
 one run (`make handoff`), the grid plan (`doc/grid.rst`) and the integration notes
 (`doc/integration.rst`); CI, whose clean-clone run of `.ci/run` with an empty HOME is recorded in
@@ -89,7 +90,11 @@ What is open, each in `signoff/pending` with its best figure and cause:
 - the plan's 30 ps bound on the port registers' distance from the mean (tile 42.4 ps, cluster
   32.2 ps), which sign-off's 50 ps bound does not hold;
 - the tile's timing model's clock-to-output at 46 fF (5.7 ps against 5 ps);
-- flat functional setup on a scan path into tile 7 (-16.3 ps).
+- flat functional setup: -16.3 ps on a scan path into tile 7, and -9.3 ps on the boundary path
+  from tile 2's `cv_ready_reg` into its feed, which the cluster's own timing reads at +11.3 ps
+  through the tile's model: the cluster's trunk reaches each tile's `clk` pin at 78.1 ps of slew
+  at SS, where the tile's constraints and model assume 25.6 ps. The cluster's timing is closed in
+  sign-off by the tile's model, not in flat timing.
 
 The ECO stage routes every net again from its guides, since the router's incremental mode stopped
 with DRT-1231; each round therefore moves wires that it did not repair, and a second round on a
