@@ -127,7 +127,14 @@ had nothing left to cover::
   levels; cell area 5,297.9 um2.
 
 The row was removed at commit b6c8490, and sign-off ran again on the same databases at that
-commit (below).
+commit (``signoff run signoff/rxe_cluster.toml -j 8`` with its own output folder, 31 min)::
+
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN rxe_cluster (not signed off): 28 passed; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The record check, which compares the run's figures with ``runs/signoff.csv``, passes: the
+figures are those that the release run wrote.
 
 Own checks
 ----------

@@ -30,15 +30,16 @@ hand-off rule only; no stage's input differs from ac632e7. Earlier runs are list
 - tile: SIGNOFF OPEN, 26 checks pass; open: slack (setup -22.4 ps at SS on 3 endpoints).
 - cluster: as the run made it, SIGNOFF FAIL, 26 checks pass; slack failed only because its
   pending row had nothing left to cover (every slack item passes, setup +3.8 ps at SS); open:
-  electrical (16 pins over the slew limit at SS) and levels (the tile is not a pass). The row was
-  removed at commit b6c8490; sign-off of the same databases at that commit is given in the record.
+  electrical (16 pins over the slew limit at SS) and levels (the tile is not a pass). With the
+  row removed (commit b6c8490), sign-off of the same databases gives SIGNOFF OPEN: 28 checks
+  pass (the figures agree with `runs/signoff.csv`); open: electrical, levels.
 - own checks: all pass except `make model-check` (5.7 ps against its 5 ps tolerance); `make
   flat` reports functional setup down to -16.3 ps (a scan path) and -9.3 ps on a boundary path
   into tile 2's feed.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF OPEN: 26 pass, open: slack; cluster SIGNOFF FAIL as run: 26 pass, failed: slack only on its stale pending row, open: electrical, levels | signoff, tile-sixth-pass, cluster-ninth-pass |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF OPEN: 26 pass, open: slack; cluster SIGNOFF FAIL as run: 26 pass, failed: slack only on its stale pending row, open: electrical, levels; at b6c8490 without that row, SIGNOFF OPEN: 28 pass, open: electrical, levels | signoff, tile-sixth-pass, cluster-ninth-pass |
 | core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile -22.4 ps at SS (3 of 10,985 endpoints, 55.2 ps in all: `rst_n` to `cv_ready_reg` and `ctx_idle_reg`, and one `exit_choice` path at -11.2 ps), +80.8 ps at TT, +138.3 ps at FF; cluster +3.8 ps at SS, +137.1 ps at TT, +208.3 ps at FF | signoff, same runs |
 | hold | no negative slack | tile +29.2 ps at SS, +13.7 ps at FF; cluster +21.5 ps at SS, +0.7 ps at FF | same |
 | scan shift clock | 5.000 ns in shift mode | tile +1,577.6 ps setup at SS, hold as in function; cluster +1,987.3 ps setup at SS, hold +0.7 ps at FF, with `rst_n` held at 1 | same |
