@@ -296,3 +296,14 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers after 10 iterations, 0 after the ECO's 8; sign-off: routing, drc, lvs pass
      - 4,802.6 (sign-off; 31,469 cells, 1,040 hold cells)
      - release_1_0.rst
+   * - cluster-ninth-pass
+     - ac632e7, THREADS=10, clean checkout, empty build, tile views of tile-sixth-pass; ECO stage
+     - cluster, 128
+     - GDS, complete sign-off run, own checks, hand-off (release 1.0 run)
+     - +3.8 (flow, extracted, and sign-off, func)
+     - 0.0
+     - +13.2 (flow), +0.7 (sign-off)
+     - 0 (global route)
+     - 0 router markers after 5 iterations, 0 after the ECO's 5; sign-off: routing, drc, lvs pass; 16 slew pins at SS
+     - 5,297.9 (sign-off; 30,529 cells, 538 hold cells)
+     - release_1_0.rst
