@@ -166,10 +166,14 @@ The -9.3 ps boundary path is one that the cluster's own timing, which reads tile
 tile's model, gives +11.3 ps (the flow's STA on the final database and SPEF; sign-off's worst
 setup in that feed is +3.8 ps on another path). The model gives ``cv_ready`` at the tile's pin at
 815.7 ps; flat timing gives it at the port buffer's output at 835.2 ps, 19.5 ps later. The
-cluster's trunk reaches the tile's ``clk`` pin at 78.1 ps of slew at SS, where the tile's
-constraints, and so its sign-off and its model, assume the 25.6 ps of a BUFx2: the tile's root
-clock buffer takes about 45 ps in flat timing (the pin's arrival taken from the cluster's own
-timing) against 31.6 ps in the tile's sign-off. The model's
+cluster's trunk reaches the tile's ``clk`` pin at 78.1 ps of slew at SS. The model's
+clock-to-output tables are indexed by the output load only and were written with an ideal edge at
+``clk`` (the model's constraints set no transition); the tile's own STA on its final database
+and SPEF (SS, without derates, 5.57 fF on ``cv_ready``) gives ``cv_ready`` at 572.9 ps with an
+ideal edge, 580.3 ps at the 25.6 ps that the tile's constraints assume (a BUFx2), and 592.3 ps
+at 78.1 ps: 19.4 ps later, the gap that flat timing shows. For hold the model errs on the safe
+side (early). ``make model-check`` compares the model with the routed tile under the model's own
+constraints, with the same ideal edge, so it does not see this gap. The model's
 clock-to-output error at 46 fF (``make model-check``, up to 5.7 ps) comes on top where the load
 is heavy. In flat timing the path leaves ``cv_ready_reg``'s QN at 139 ps of slew (10.4 fF on an
 SDFHx1) and passes an INVx1 and the port buffer before the feed's logic::

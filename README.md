@@ -94,8 +94,9 @@ What is open, each in `signoff/pending` with its best figure and cause:
 - flat functional setup: -16.3 ps on a scan path into tile 7, and -9.3 ps on the boundary path
   from tile 2's `cv_ready_reg` into its feed, which the cluster's own timing reads at +11.3 ps
   through the tile's model: the cluster's trunk reaches each tile's `clk` pin at 78.1 ps of slew
-  at SS, where the tile's constraints and model assume 25.6 ps. The cluster's timing is closed in
-  sign-off by the tile's model, not in flat timing.
+  at SS, while the model was written with an ideal clock edge and has no index on the clock's
+  transition (the tile's own STA gives that output 19.4 ps later at 78.1 ps). The cluster's
+  timing is closed in sign-off by the tile's model, not in flat timing.
 
 The ECO stage routes every net again from its guides, since the router's incremental mode stopped
 with DRT-1231; each round therefore moves wires that it did not repair, and a second round on a
