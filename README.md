@@ -17,8 +17,8 @@ logic between them, and the grid's M7 to M9 straps with the VDD (red) and VSS (b
 ## Status: release 1.0, not signed off
 
 Release 1.0 (git tag `release-1.0`, on commit ac632e7) is the run of
-`make -j2 signoff THREADS=10` at that commit, started once from a clean checkout with an empty build folder and not restarted: the tile (run tile-sixth-pass), its
-views, the cluster on those views (run cluster-ninth-pass), sign-off on both levels, and the own
+`make -j2 signoff THREADS=10` at that commit, started once from a clean checkout with an empty
+build folder and not restarted: the tile (run tile-sixth-pass), its views, the cluster on those views (run cluster-ninth-pass), sign-off on both levels, and the own
 checks, followed by `make handoff` (at commit a100291, whose only change is the hand-off's order
 check). The record is `runs/release_1_0.rst`; every figure below comes from that run unless its
 row names another. The later commits change records, documents, `signoff/pending` and the
