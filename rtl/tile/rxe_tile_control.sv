@@ -21,9 +21,6 @@ module rxe_tile_control (
   logic       take;
   logic [3:0] reserved;                // entries in use or claimed, without the byte in C2
   logic       swap_holds_port;
-  logic       ready_next;
-  logic       idle_next;
-  logic       empty_next;
 
   // Synthesis keeps these nets, so that the late cv_valid and ctx_start from the ports and the
   // accepts of the byte in C2 from the far segments join the registered status in the last gate.
@@ -31,6 +28,10 @@ module rxe_tile_control (
   (* keep *) logic ready_tight;
   (* keep *) logic idle_held;
   (* keep *) logic empty_held;
+  // The synchronous reset joins each port register's next value in a gate of its own at the register
+  (* keep *) logic ready_next;
+  (* keep *) logic idle_next;
+  (* keep *) logic empty_next;
 
   assign take = cv_valid && cv_ready;
 
