@@ -99,11 +99,19 @@ proc build_cluster_tree {block clock_port flavour tile_clocks store_master table
     lappend column_buffers $buffer
   }
 
-  # THE TRUNK: pairs, halves, the centre; each level's buffer at the centre of the level below
+  # TILE PINS: each tile's clock pin has a buffer of its own in the first row below the tile's halo,
+  # so that the wire up from the channel band loads that buffer and not the tile. With the pins on
+  # the pair buffers' nets, run cluster-ninth-pass read 49 to 80 ps of slew at the tiles' pins at SS,
+  # where the tile's timing model is written for one transition at its clock pin.
+  set pin_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour]
   set level {}
   foreach pin $pins buffer $column_buffers {
     set box [$pin getBBox]
-    lappend level [list [list $pin [$buffer findITerm A]] [expr {([$box xMin] + [$box xMax]) / 2}] $channel_y]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set tile [$pin getInst]
+    set y [expr {[[$tile getBBox] yMin] - int(($::macro_halo + 0.54) * $micron)}]
+    set pin_buffer [tree_buffer $block "clock_pin_[$tile getName]" $pin_master $x $y [list $pin]]
+    lappend level [list [list [$pin_buffer findITerm A] [$buffer findITerm A]] $x $channel_y]
   }
   set depth 0
   while {[llength $level] > 1} {
