@@ -102,15 +102,17 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build/6_route.spef
 }
 
-# Slew, capacitance and fanout first, so that setup repair starts from legal slews
-repair_design_scan_free
+# Slew, capacitance and fanout first, so that setup repair starts from legal slews. A level may set
+# eco_slew_margin (percent) for nets that the detailed route makes longer than their estimate, and
+# eco_setup_margin (ps) for the estimate's error against the extraction after that route.
+repair_design_scan_free [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 
 # Buffer removal is skipped: on this database it crashed in the resizer (estimateSlewsAfterBufferRemoval)
 # The kit's hold cells may be resized here: hold repair after the tree put an HB4xp67 of 142 ps at SS
 # on rpt_ready's fan-out for 2 ps of hold margin, and the tile's worst setup paths all ran through it
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}] -skip_buffer_removal
 set_dont_use $delay_cells
 set hold_buffer_percent [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
 repair_hold $hold_margin $hold_buffer_percent

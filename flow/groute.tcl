@@ -29,14 +29,7 @@ global_route -congestion_iterations 50 -verbose \
 # slew_margin (percent of the slew and capacitance limits) for its extracted slews; the latter's
 # repair is repair_design_scan_free's, with the margins.
 estimate_parasitics -global_routing
-if {[info exists slew_margin]} {
-  set scan_controls [get_ports {scan_en test_mode}]
-  unset_case_analysis $scan_controls
-  repair_design {*}[wire_length_option] -slew_margin $slew_margin -cap_margin $slew_margin
-  set_case_analysis 0 $scan_controls
-} else {
-  repair_design_scan_free
-}
+repair_design_scan_free [expr {[info exists slew_margin] ? $slew_margin : 0}]
 repair_timing -setup -setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $setup_margin}]
 set hold_buffer_percent [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
 repair_hold $hold_margin $hold_buffer_percent

@@ -62,10 +62,11 @@ proc wire_length_option {} {
 }
 
 # Slew, capacitance and fanout repair with the scan controls free: held by case analysis, their
-# nets (the scan enable reaches every flop and clock gate) are left unrepaired
-proc repair_design_scan_free {} {
+# nets (the scan enable reaches every flop and clock gate) are left unrepaired. A margin, in percent
+# of the slew and capacitance limits, applies to both.
+proc repair_design_scan_free {{margin 0}} {
   set scan_controls [get_ports {scan_en test_mode}]
   unset_case_analysis $scan_controls
-  repair_design {*}[wire_length_option]
+  repair_design {*}[wire_length_option] -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 $scan_controls
 }

@@ -15,6 +15,9 @@ set hold_margin 15
 # Hold repair leaves a path at least this much setup slack: after the tree it put an HB4xp67 of
 # 144 ps at SS on tile 2's cv_ready path, the sign-off's worst in run cluster-third-pass
 set hold_setup_margin 40
+# Slew margin of the ECO's repair, percent: in run cluster-ninth-pass the ECO met the slew limit on
+# its estimates, and after its detailed route 16 pins at SS read up to 0.347 ns against 0.32 ns
+set eco_slew_margin 20
 
 # ROUTING
 set route_adjustments {M2-M7 0.15}

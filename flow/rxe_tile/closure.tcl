@@ -27,6 +27,9 @@ set hold_margin 15
 # pass it put an HB4xp67 of 142 ps at SS on rpt_ready's fan-out, and the 20 worst setup paths of
 # the extracted tile (-67.0 ps) all ran through it
 set hold_setup_margin 40
+# Setup margin of the ECO's repair: in run tile-sixth-pass its estimate read -15.0 ps and the
+# extraction after its detailed route -23.8 ps; counter_word[39] to exit_choice[9] read -11.2 ps there
+set eco_setup_margin 25
 
 # ROUTING
 # Global-route capacity held back, by layer. At 0.15 on every layer the first full pass had no
