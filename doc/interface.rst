@@ -243,7 +243,7 @@ All tile ports are on the south edge and registered inside the tile.
 =================  =====  ======  ==========================================================
 Port               Dir    Width   Meaning
 =================  =====  ======  ==========================================================
-``clk``            in     1       core clock
+``clk``            in     1       core clock, 20 ps transition at the pin (timing model)
 ``rst_n``          in     1       synchronous reset, active low, from a cluster register
 ``cv_valid``       in     1       class vector of one byte valid
 ``cv_ready``       out    1       tile takes a class vector

@@ -427,7 +427,9 @@ Clock tree. The cluster's trunk runs along the channel band to the 8 tile clock 
 SRAM clock pins and the spine flops. Each tile's tree is a trunk up its centre line. Port budgets
 at both levels count from the mean clock arrival at that level's registers, and port registers
 sit within 30 ps of that mean. The top's spine registers are balanced against the tiles' port
-registers (target insertion under 250 ps).
+registers (target insertion under 250 ps). Each tile's clock pin is driven by a buffer of its own in
+the first row below the tile, and the tile's timing model is written for a 20 ps transition at
+its clock pin, which that buffer gives (19 to 21 ps at SS on the placement's estimate).
 
 As built in the first full pass, both levels use OpenROAD's tree builder (sinks clustered 20 at a
 time within 40 um; BUFx4, BUFx8 and BUFx12 in LVT; clock wires estimated on M5), and the tile's

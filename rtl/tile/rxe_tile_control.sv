@@ -28,10 +28,12 @@ module rxe_tile_control (
   (* keep *) logic ready_tight;
   (* keep *) logic idle_held;
   (* keep *) logic empty_held;
-  // The synchronous reset joins each port register's next value in a gate of its own at the register
+  // The synchronous reset joins cv_ready's and ctx_idle's next values in a gate of its own at each
+  // register. rpt_empty's next value is left to synthesis: with the same gate there, a trial run
+  // read -6.1 ps at SS from rpt_ready to rpt_empty_reg after the tree, its only miss.
   (* keep *) logic ready_next;
   (* keep *) logic idle_next;
-  (* keep *) logic empty_next;
+  logic            empty_next;
 
   assign take = cv_valid && cv_ready;
 
