@@ -56,6 +56,8 @@ proc eco_summary {file label} {
 
 set summary [open $reports/eco_summary.txt w]
 eco_summary $summary routed
+set routed_setup [sta::worst_slack -max -corner SS]
+set routed_hold [expr {min([sta::worst_slack -min -corner SS], [sta::worst_slack -min -corner FF])}]
 report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $reports/eco_setup_before.txt
 report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded > $reports/eco_hold_before.txt
 
@@ -196,7 +198,24 @@ eco_summary $summary repaired
 report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $reports/eco_setup_after.txt
 report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded > $reports/eco_hold_after.txt
 set channel [open $reports/eco_drc.rpt]
-puts $summary "router markers [regexp -all -line {^violation type} [read $channel]]"
+set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
+puts $summary "router markers $markers"
+
+# ACCEPTANCE
+# The repaired database stands only if the router left no marker, setup at SS gained and hold is
+# no worse than zero or than the routed database's. Otherwise the routed database is the stage's
+# result: in a trial run the ECO's detailed route took the tile from -84.3 to -212.4 ps at SS.
+set repaired_setup [sta::worst_slack -max -corner SS]
+set repaired_hold [expr {min([sta::worst_slack -min -corner SS], [sta::worst_slack -min -corner FF])}]
+if {$markers == 0 && $repaired_setup > $routed_setup && $repaired_hold >= min(0.0, $routed_hold)} {
+  puts $summary "eco accepted"
+} else {
+  file copy -force $build/6_route.odb $build/6_eco.odb
+  file mtime $build/6_eco.odb [clock seconds]
+  file delete $build/6_eco.spef
+  puts $summary [format "eco rejected, the routed database kept: setup WNS SS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, %d markers" \
+    $routed_setup $repaired_setup $routed_hold $repaired_hold $markers]
+}
 puts $summary "run time [expr {([clock seconds] - $start) / 60}] min"
 close $summary
