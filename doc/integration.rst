@@ -73,7 +73,11 @@ Clock
 ``clk`` enters at the centre of the south edge (x 177.993 um, M3). The cluster's tree starts at a
 buffer 2 um north of the pin and runs as a trunk along the channel band (y 98.1 um) to the eight
 tile clock pins and to one column buffer under each tile, which feeds the spine's taps, clock
-gates and leaf buffers. Each SRAM's clock pin has a buffer of its own.
+gates and leaf buffers. Each SRAM's clock pin has a buffer of its own. From commit 5876d3e on,
+after release 1.0, the tree drives each tile's clock pin from a buffer of its own below the
+tile, and the tile's model is written for a 20 ps transition at that pin; run cluster-tenth-pass
+(not handed off) reads 17.3 to 20.8 ps there at SS and a mean of 522.1 ps at the cluster's
+registers (record *Eighth pass*).
 
 The port budgets count from the mean clock arrival at the cluster's registers, so the chip's tree
 must clock the parser's and the result queue's registers at that same arrival. Sign-off gives

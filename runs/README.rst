@@ -307,3 +307,47 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers after 5 iterations, 0 after the ECO's 5; sign-off: routing, drc, lvs pass; 16 slew pins at SS
      - 5,297.9 (sign-off; 30,529 cells, 538 hold cells)
      - release_1_0.rst
+   * - tile-eco-trial-incremental
+     - 236f098 with the ECO's detailed route on the changed nets only (not committed), THREADS=12, copy of tile-seventh-pass's routed database
+     - tile, 128
+     - ECO, detailed route
+     - -27.0 (estimate)
+     - -
+     - -
+     - -
+     - DRT-1231 at an unchanged pin; after that net's wires were removed, about 2,300 markers through four iterations; stopped
+     - -
+     - eighth_pass.rst
+   * - tile-seventh-pass
+     - 236f098 to detailed route, 67a6aff from the ECO; THREADS=10, new worktree, empty build
+     - tile, 128
+     - GDS, views, complete sign-off run
+     - -84.3 (flow and sign-off, func; ECO rejected at -212.4)
+     - -460.1 (flow)
+     - +12.5
+     - 0 (global route)
+     - 0 router markers after 11 iterations; sign-off: routing, drc, lvs pass
+     - 4,796.0 (sign-off; 31,339 cells, 901 hold cells)
+     - eighth_pass.rst
+   * - tile-ungated-balance-trial
+     - eb9ef7f (branch trial-tile-ungated-balance), THREADS=4, tile-seventh-pass's placement
+     - tile, 128
+     - global route and repair
+     - +7.6 after the tree (estimate); -67.5 against the 80 ps margin after global-route repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eighth_pass.rst
+   * - cluster-tenth-pass
+     - 67a6aff, THREADS=10, tile views of tile-seventh-pass; ECO stage
+     - cluster, 128
+     - GDS, complete sign-off run, own checks
+     - -36.1 (flow, extracted, and sign-off, func)
+     - -208.3
+     - -22.5 (flow), -24.4 (sign-off)
+     - 0 (global route)
+     - 0 router markers after 7 iterations, 0 after the ECO's 5; sign-off: routing, drc, lvs pass; 2 slew pins at SS
+     - 5,323.8 (sign-off; 30,751 cells, 499 hold cells)
+     - eighth_pass.rst
