@@ -120,7 +120,20 @@ What is open, each in `signoff/pending` with its best figure and cause:
 - the top's clock insertion, 522.1 ps at SS against the plan's 250 ps, since the tile's own
   insertion (319.4 ps) and the trunk to its pin set the spine's;
 - the plan's 30 ps bound on the port registers' distance from the mean at the tile (38.2 ps);
-- flat functional setup: the tile's own -84.3 ps, and -26.1 ps on scan paths from the cluster's `scan_in` ports to the tiles' chain heads, which the cluster's sign-off passes through the tile's model: a Liberty model's setup arc takes no timing derate at the cluster, while flat timing derates the tile's path to the chain head late and its capture clock early, and the tile's port registers are clocked early of its mean; flat hold as in the cluster's slack.
+- flat functional setup: the tile's own -84.3 ps, and -26.1 ps on scan paths from the cluster's
+  `scan_in` ports to the tiles' chain heads, which the cluster's sign-off passes through the
+  tile's model: a Liberty model's setup arc takes no timing derate at the cluster, while flat
+  timing derates the tile's path to the chain head late and its capture clock early, and the
+  tile's port registers are clocked early of its mean; flat hold as in the cluster's slack.
+
+Weaknesses that no check judges: the tile model's output transition tables read 19 to 42 ps
+below the routed tile's port slews at 46 fF at SS (the routed delay calculation's driver waveform
+against the library's table; measured on release 1.0's tile), so cells that take tile outputs see
+slower slews in flat timing than through the model; the routed tile's earliest clock-to-output is
+up to 25.8 ps before the model's single arc (`cv_ready`), which only flat hold covers; the 0.36
+R C fraction is one fit over two groups of outputs (0.27 to 0.40 and 0.73 to 0.79 of R C); and the
+views stage's stamp lists the final database but not the final SPEF, which the final stage writes
+with it.
 
 RTL freeze: the RTL was frozen at commit 1284a3f. Commit 13ba40d changed the cluster's port gates
 after the freeze, for the reset case of the second reading, and commits 05cdfe6 and 763b543 the
