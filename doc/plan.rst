@@ -315,7 +315,9 @@ Feeds
 
 Each feed has a current lane and a next lane, 4 beats in all, a byte serializer that skips bytes
 with TKEEP 0, the class table and the ``cv_`` output register. It requests a swap ahead of the
-current lane's last byte so that the tile stalls exactly 6 cycles when a channel is free.
+current lane's last byte so that the tile stalls exactly 6 cycles when a channel is free. Each
+beat slot also keeps a flag that at most one of its bytes is left, written with the byte mask, so
+that the slot is released without the byte select in the same cycle.
 
 Merge
 ~~~~~

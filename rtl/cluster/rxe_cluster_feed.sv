@@ -47,6 +47,7 @@ module rxe_cluster_feed (
   logic [3:0]       slot_marker;
   logic [3:0][1:0]  slot_position;   // place in its lane, 0 at the head
   logic [3:0][7:0]  slot_keep;       // bytes not yet serialized
+  logic [3:0]       slot_last;       // at most one byte left
   logic [3:0][63:0] slot_data;
   logic [3:0]       slot_clk;
   logic             head_lane;
@@ -142,7 +143,9 @@ module rxe_cluster_feed (
   end
 
   assign take_byte = head_any & ~head_marker & a_free;
-  assign pop = (take_byte & (keep_rest == 8'd0)) | local_clear;
+  // The last byte of a beat is flagged when the slot is written, so that the pop does not wait for
+  // the byte select and the rest of the keep mask.
+  assign pop = (take_byte & ((head_hit & slot_last) != 4'd0)) | local_clear;
 
   // POOL WRITE
   // The dispatcher sends a beat only against a credit, so a slot is always free.
@@ -167,12 +170,14 @@ module rxe_cluster_feed (
         slot_marker[i] <= beat_marker;
         slot_position[i] <= beat_position;
         slot_keep[i] <= beat_keep;
+        slot_last[i] <= (beat_keep & (beat_keep - 8'd1)) == 8'd0;
       end else begin
         if (pop && slot_valid[i] && slot_lane[i] == head_lane && !head_hit[i]) begin
           slot_position[i] <= slot_position[i] - 2'd1;
         end
         if (take_byte && head_hit[i]) begin
           slot_keep[i] <= keep_rest;
+          slot_last[i] <= (keep_rest & (keep_rest - 8'd1)) == 8'd0;
         end
       end
     end
