@@ -117,7 +117,8 @@ unset_dont_use $delay_cells
 repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}] -skip_buffer_removal
 set_dont_use $delay_cells
 set hold_buffer_percent [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
-repair_hold $hold_margin $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+repair_input_hold $hold_margin HB2xp67_ASAP7_75t_R
 eco_summary $summary estimated
 
 # LEGALIZATION

@@ -31,8 +31,12 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 repair_design_scan_free [expr {[info exists slew_margin] ? $slew_margin : 0}]
 repair_timing -setup -setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $setup_margin}]
+# Only the two smallest hold cells: the repair takes one cell for all its fixes, and with all four
+# it put an HB4xp67 of 190 ps at SS on rst_n's fan-out, whose loads then had 90 to 108 ps of hold
+# slack at FF and up to -70.2 ps of setup at SS (run tile-seventh-pass)
 set hold_buffer_percent [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
-repair_hold $hold_margin $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}
+repair_input_hold $hold_margin HB2xp67_ASAP7_75t_R
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

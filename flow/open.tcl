@@ -39,9 +39,11 @@ if {[info exists macro_lefs]} {
 # A level may set hold_setup_margin (ps): hold repair then puts no buffer on a path whose setup
 # slack would fall below it. The cluster's third pass lost setup to hold cells that the tree's
 # estimate allowed (its setup TNS went from -1.5 ns to -16.1 ns in hold repair after the tree).
-proc repair_hold {margin percent} {
+#
+# The stages after the tree may pass a shorter list of delay cells, for the few small misses left.
+proc repair_hold {margin percent {cells HB*xp67_ASAP7_75t_*}} {
   set scan_controls [get_ports {scan_en test_mode}]
-  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  set delay_cells [get_lib_cells $cells]
   set setup_guard [expr {[info exists ::hold_setup_margin] ? $::hold_setup_margin : 0}]
   unset_case_analysis $scan_controls
   unset_dont_use $delay_cells
@@ -50,6 +52,57 @@ proc repair_hold {margin percent} {
   }
   set_dont_use $delay_cells
   set_case_analysis 0 $scan_controls
+}
+
+# Hold repair undoes a buffer whose net, estimated again, slows its driver, so a miss on a path from
+# an input port can stay: s_axis_tkeep[2] to u_ingress.third_fields[14] at the cluster read -22.5 ps
+# at FF, while the input's branch had 339 ps of setup slack and the register's D 16.5 ps (run
+# cluster-tenth-pass). Such a path gets delay cells before the first gate input on it whose setup
+# slack leaves room for a cell of about 100 ps at SS above the level's setup guard.
+proc repair_input_hold {margin cell} {
+  set setup_guard [expr {([info exists ::hold_setup_margin] ? $::hold_setup_margin : 0) + 100}]
+  set delay_cells [get_lib_cells $cell]
+  unset_dont_use $delay_cells
+  set inserted 0
+  foreach corner {FF SS} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      if {[llength [get_ports -quiet [get_full_name [get_property $path_end startpoint]]]] > 0} {
+        lappend ends [get_full_name [get_property $path_end endpoint]]
+      }
+    }
+    # One path at a time, found again after each cell: the points of a path that an earlier
+    # insertion changed crash the timer
+    foreach end $ends {
+      for {set round 0} {$round < 4} {incr round} {
+        set path_end [find_timing_paths -path_delay min -corner $corner -to [get_pins $end] -group_path_count 1]
+        set slack [get_property $path_end slack]
+        if {$slack >= $margin} {
+          break
+        }
+        set load {}
+        foreach point [get_property $path_end points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] > $setup_guard} {
+            set load $pin
+            break
+          }
+        }
+        if {$load eq ""} {
+          puts "input hold: $end [format %.1f $slack] ps at $corner, no gate input with room"
+          break
+        }
+        puts "input hold: $end [format %.1f $slack] ps at $corner, $cell before [get_full_name $load]"
+        # Named here, since the automatic name crashes the insertion
+        insert_buffer -buffer_cell $cell -load_pins [list $load] \
+          -buffer_name input_hold$inserted -net_name input_hold_net$inserted
+        incr inserted
+      }
+    }
+  }
+  set_dont_use $delay_cells
+  puts "input hold: $inserted cells"
 }
 
 # A level may set max_wire_length (um): repair then buffers every longer wire, whether or not its

@@ -27,7 +27,10 @@ set corridor_width 8.0
 # Unit of a flop by its name, as OpenROAD escapes it
 set segment_regexp {^g_segment\\\[(\d+)\\\]}
 set counter_regexp {^g_counter\\\[(\d+)\\\]}
-set report_regexp {^u_reports\.}
+# The flow state (slot, offset, flags) joins the report queue, which takes its slot and offset. Left
+# to the search, the offset's bits went to the units of their context bus lines, and its increment
+# ran across 10 bands with seven wire buffers (-84.3 ps at SS in run tile-seventh-pass).
+set report_regexp {^(u_reports\.|u_flow\.|byte_offset\\\[|flow\\\[|rescan_counter\\\[|context_bits\\\[(74\d|75\d|76[0-7])\\\])}
 # Nets with more sinks are broadcasts, which do not tie a logic cell to a unit
 set unit_fanout_limit 16
 
