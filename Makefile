@@ -99,7 +99,7 @@ gds: final
 # VIEWS
 # Abstract and timing models of the final block, one corner a session, which the level above reads
 VIEWS := $(BUILD)/views
-VIEW_INPUTS := flow/views.tcl $(SETTINGS) constraints/$(LEVEL).model.sdc $(BUILD)/7_final.odb
+VIEW_INPUTS := flow/views.tcl $(SETTINGS) constraints/$(LEVEL).model.sdc $(BUILD)/7_final.odb $(BUILD)/7_final.spef
 
 views: final
 	VIEW=abstract $(STAGE) $(VIEWS)/$(LEVEL).lef $(BUILD)/logs/8_views_abstract.log \
