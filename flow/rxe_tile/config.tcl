@@ -26,7 +26,10 @@ set port_band_height 12.0
 set corridor_width 8.0
 # Unit of a flop by its name, as OpenROAD escapes it
 set segment_regexp {^g_segment\\\[(\d+)\\\]}
-set counter_regexp {^g_counter\\\[(\d+)\\\]}
+# The counters' context bits (224 to 739) are named by their place in the context. With the flow
+# state in the report region and these bits left to the search, 281 of the 516 bits and 1,936 cells
+# in all went to that region, and the counters' context paths read -16.7 ps at SS after placement
+set counter_regexp {^(g_counter\\\[\d+\\\]|context_bits\\\[(22[4-9]|2[3-9]\d|[3-6]\d\d|7[0-3]\d)\\\])}
 # The flow state (slot, offset, flags) joins the report queue, which takes its slot and offset. Left
 # to the search, the offset's bits went to the units of their context bus lines, and its increment
 # ran across 10 bands with seven wire buffers (-84.3 ps at SS in run tile-seventh-pass).
