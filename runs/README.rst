@@ -351,3 +351,47 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers after 7 iterations, 0 after the ECO's 5; sign-off: routing, drc, lvs pass; 2 slew pins at SS
      - 5,323.8 (sign-off; 30,751 cells, 499 hold cells)
      - eighth_pass.rst
+   * - tile-eighth-pass-first-placement
+     - 9faeb7f, THREADS=10, new worktree, empty build (stopped after placement)
+     - tile, 128
+     - placement
+     - -16.7 (estimate)
+     - -216.3
+     - -
+     - -
+     - -
+     - -
+     - ninth_pass.rst
+   * - tile-tree-hold-cells-trial
+     - 9faeb7f with the tree's hold repair on HB1xp67 and HB2xp67 only (not committed), THREADS=4, tile-seventh-pass's placement
+     - tile, 128
+     - clock tree
+     - -7.8 (estimate)
+     - -10.8
+     - +14.6
+     - -
+     - -
+     - -
+     - ninth_pass.rst
+   * - tile-eighth-pass
+     - eb5d9de (synthesis from 9faeb7f, same inputs), THREADS=10, new worktree, empty build
+     - tile, 128
+     - GDS, views, complete sign-off run
+     - -49.2 (flow, extracted), -29.6 (sign-off, func)
+     - -218.7 (flow), -87.6 (sign-off)
+     - +12.6
+     - 0 (global route)
+     - 0 router markers after 5 iterations, 0 after the ECO's 6; sign-off: routing, drc, lvs pass
+     - 4,750.1 (sign-off; 31,152 cells, 983 hold cells)
+     - ninth_pass.rst
+   * - cluster-eleventh-pass
+     - eb5d9de, THREADS=10, tile views of tile-eighth-pass; ECO stage
+     - cluster, 128
+     - GDS, complete sign-off run, own checks
+     - -8.1 (flow, extracted, and sign-off, func)
+     - -13.7 (sign-off)
+     - +10.1
+     - 0 (global route)
+     - 0 router markers after 8 iterations, 0 after the ECO's 6; sign-off: routing, drc, lvs pass; 0 slew pins
+     - 5,352.5 (sign-off; 30,868 cells, 547 hold cells)
+     - ninth_pass.rst

@@ -9,137 +9,128 @@ Yosys and OpenROAD flow driven by make.
 
 ![routed cluster](runs/rxe_cluster/layout.png)
 
-The routed cluster of run cluster-tenth-pass (commit 67a6aff): the eight tiles along the north
+The routed cluster of run cluster-eleventh-pass (commit eb5d9de): the eight tiles along the north
 (grey logic in blue frames), the class-table SRAMs (orange) under each tile's east edge in the
 feed band, the store row of twelve SRAMs in six pairs along the south with the spine's logic
 between them, and the grid's M7 to M9 straps with the VDD (red) and VSS (blue) bumps.
 
 ## Status: not signed off
 
-The latest run is `make -j2 signoff THREADS=10` at commit 67a6aff: the tile (run
-tile-seventh-pass), its views, the cluster on those views (run cluster-tenth-pass), sign-off on
+The latest run is `make -j2 signoff THREADS=10` at commit eb5d9de: the tile (run
+tile-eighth-pass), its views, the cluster on those views (run cluster-eleventh-pass), sign-off on
 both levels and the own checks, in a new worktree whose build folder started empty. The run was
-started at 236f098 and stopped after the tile's ECO stage, whose result was worse than its input;
-at 67a6aff, which adds the ECO's acceptance rule, the same command ran again in that build, and
-make kept the tile's stages up to detailed routing, whose inputs are the same at both commits.
-The record is `runs/eighth_pass.rst`; every figure below comes from that run unless its row names
-another. Release 1.0 (git tag `release-1.0`, commit ac632e7, record `runs/release_1_0.rst`)
-remains the last release, and the table gives its figure where it was better. The commits after
-67a6aff change records, documents and `signoff/pending` only. Earlier runs are listed in
-`runs/README.rst`. Sign-off's version is 1.6d.
+started at 9faeb7f and stopped after the tile's placement; at eb5d9de, which changes only the
+tile's unit rule for the counters' context bits, the same command ran again in that build, and
+make kept the tile's synthesis, whose inputs are the same at both commits. The record is
+`runs/ninth_pass.rst`; every figure below comes from that run unless its row names another.
+Release 1.0 (git tag `release-1.0`, commit ac632e7, record `runs/release_1_0.rst`) remains the
+last release. The commits after eb5d9de change records, documents and `signoff/pending` only.
+Earlier runs are listed in `runs/README.rst`. Sign-off's version is 1.6d.
 
 **The design is not signed off.** Neither level reaches SIGNOFF PASS:
 
-- tile: SIGNOFF OPEN, 26 checks pass; open: slack (setup -84.3 ps at SS on 11 endpoints).
-- cluster: as the run made it, SIGNOFF FAIL, 26 checks pass; failed: slack (setup -36.1 ps at
-  SS in tile 2's feed, hold -24.4 ps at FF on `s_axis_tkeep[2]` into the ingress); open:
-  electrical (2 pins over the slew limit at SS, 16 in release 1.0) and levels. With
-  the row `rxe_cluster:slack` added (commit ee83290), sign-off of the same databases gives SIGNOFF
-  OPEN: 27 checks pass (the figures agree with `runs/signoff.csv`); open: slack, electrical, levels.
-- own checks: `make model-check` now passes (2.9, 2.9 and 3.0 ps at SS, TT and FF; 5.7 ps in
-  release 1.0), and ir, scan-sim, xprop, measure and gds-trace pass; `make flat` reports
-  functional setup -84.3 ps (the tile's own path), -26.1 ps on scan paths from the cluster's
-  `scan_in` ports to the tiles' chain heads, and hold -10.8 ps at FF on the ingress path above.
+- tile: SIGNOFF OPEN, 26 checks pass; open: slack (setup -29.6 ps at SS on 6 endpoints;
+  -84.3 ps in the eighth pass).
+- cluster: as the run made it, SIGNOFF FAIL, 26 checks pass; failed: electrical, whose pending
+  row had nothing left to cover (slew passes at every corner); open: slack (setup -8.1 ps at SS on
+  3 endpoints; hold passes) and levels. With the row removed (commit 403dae6), sign-off of the
+  same databases gives the verdict in `runs/ninth_pass.rst`.
+- own checks: ir, scan-sim, xprop, measure, model-check and gds-trace pass; `make flat` reports
+  functional setup -18.5 ps at SS on scan paths from the cluster's `scan_in` ports to the tiles'
+  chain heads, which the cluster's sign-off passes through the tile's model, and hold passes.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF OPEN: 26 pass, open: slack; cluster SIGNOFF FAIL as run: 26 pass, failed: slack, open: electrical, levels; at ee83290 with the slack row, SIGNOFF OPEN: 27 pass, open: slack, electrical, levels | signoff, tile-seventh-pass, cluster-tenth-pass |
-| core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile -84.3 ps at SS (11 of 10,976 endpoints, 452.5 ps in all), +83.6 ps at TT, +149.3 ps at FF; cluster -36.1 ps at SS (9 of 15,812 endpoints, in tile 2's feed), +156.3 ps at TT, +220.1 ps at FF. Release 1.0: tile -22.4 ps, cluster +3.8 ps at SS | signoff, same runs |
-| hold | no negative slack | tile +24.4 ps at SS, +12.5 ps at FF; cluster -4.3 ps at SS, -18.4 ps at TT, -24.4 ps at FF on `s_axis_tkeep[2]` to `u_ingress.third_fields[14]_reg`. Release 1.0: cluster +0.7 ps at FF | same |
-| scan shift clock | 5.000 ns in shift mode | tile +1,530.7 ps setup at SS, hold as in function; cluster +1,983.5 ps setup at SS, hold -24.4 ps at FF on the same input path, with `rst_n` held at 1 | same |
-| detailed routing, drc, lvs | no marker, pass | tile: 0 router markers after 11 iterations (its ECO was rejected); cluster: 0 after 7 and after the ECO's 5; routing, drc and lvs pass at both levels | same |
-| slew, capacitance, fanout | within the kit's limits | tile passes; cluster 2 pins over 0.32 ns at SS (`wire18801/A` 0.402 ns, `wire14018/A` 0.327 ns), none at TT or FF; capacitance passes | signoff |
-| clock trees | plan: the tile's trunk up its centre line, the cluster's along the channel band, spine registers with the tiles' | both built so by the project's own tree script (`flow/clock_trunk.tcl`), with a buffer beside each tile's clock pin: 17.3 to 20.8 ps of slew at the tiles' pins at SS (49 to 80 ps in release 1.0), pins reached within 17.7 ps of each other (an STA query on the final netlist and SPEF, in the record) | tile-seventh-pass, cluster-tenth-pass |
-| clock-pin slew at TT | at most 60 ps | tile 41.2 ps; cluster 46.2 ps | signoff |
-| port registers from the mean clock arrival | at most 30 ps (plan), sign-off's bound 50 ps | tile 38.2 ps at SS (meets sign-off's bound, not the plan's); cluster 22.6 ps (meets both) | signoff |
-| clock insertion | plan: under 250 ps at the top | tile mean 319.4 ps at SS; cluster registers' mean 522.1 ps at SS (tile pins reached at up to 223.3 ps) | signoff, `make measure` |
-| static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.508% VDD, 0.526% VSS; cluster 1.309% VDD, 1.501% VSS (10.5 mV, at store SRAM 0) | signoff |
-| static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.635% VDD, 0.657% VSS; cluster 1.636% VDD, 1.877% VSS; both levels at the worst tile 1.088% (VDD) and 1.130% (VSS), on sign-off's workload power (tile 6.207 mW, cluster 181.4 mW), feed points and resistances | `make ir` |
-| flat timing of the whole cluster | reported per mode and corner | functional: setup -84.3 ps at SS, the tile's own `context_bits` path in every tile; hold -5.6 ps at SS and -10.8 ps at FF on `s_axis_tkeep[2]` into the ingress; shift: setup +1,991.7 ps, hold -19.4 ps at SS and -17.8 ps at FF on the same path; mean clock latency 521.7 ps at the cluster's registers and 524.4 ps at the tiles' at SS (503.1 and 519.4 ps in release 1.0). Through the tiles' pins: from their outputs into the cluster +16.7 ps at worst (-9.3 ps in release 1.0); into their inputs -26.1 ps, on the scan path from `scan_in[2]` to tile 1's chain head (`port_flow[4]_reg/SI`, -16.3 ps on tile 7's in release 1.0); hold through their pins +30.4 ps at FF (an STA query on the same netlists) | `make flat` |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF OPEN: 26 pass, open: slack; cluster SIGNOFF FAIL as run: 26 pass, failed: electrical (a stale pending row), open: slack, levels | signoff, tile-eighth-pass, cluster-eleventh-pass |
+| core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile -29.6 ps at SS (6 of 10,955 endpoints, 87.6 ps in all; input paths into port registers), +87.7 ps at TT, +147.2 ps at FF; cluster -8.1 ps at SS (3 of 15,874 endpoints, 13.7 ps in all), +119.2 ps at TT, +182.5 ps at FF | signoff, same runs |
+| hold | no negative slack | tile +22.3 ps at SS, +12.6 ps at FF; cluster +33.2 ps at SS, +22.7 ps at TT, +10.1 ps at FF | same |
+| scan shift clock | 5.000 ns in shift mode | tile +1,570.4 ps setup at SS; cluster +1,978.9 ps setup at SS, with `rst_n` held at 1; hold as in function | same |
+| detailed routing, drc, lvs | no marker, pass | tile: 0 router markers after 5 iterations, 0 after the ECO's 6; cluster: 0 after 8 and after the ECO's 6; routing, drc and lvs pass at both levels | same |
+| slew, capacitance, fanout | within the kit's limits | pass at both levels and every corner (cluster: 2 slew pins at SS in the eighth pass) | signoff |
+| clock trees | plan: the tile's trunk up its centre line, the cluster's along the channel band, spine registers with the tiles' | both built so by the project's own tree script (`flow/clock_trunk.tcl`), with a buffer beside each tile's clock pin; tile pins reached at up to 247.3 ps at SS | tile-eighth-pass, cluster-eleventh-pass, `make measure` |
+| clock-pin slew at TT | at most 60 ps | tile 44.0 ps; cluster 42.7 ps | signoff |
+| port registers from the mean clock arrival | at most 30 ps (plan), sign-off's bound 50 ps | tile 35.0 ps at SS; cluster 47.8 ps at SS (`u_swap_bus.read_last[11]`), 27.9 ps at FF; both meet sign-off's bound, not the plan's | signoff |
+| clock insertion | plan: under 250 ps at the top | tile mean 326.4 ps at SS; cluster registers' mean 537.2 ps at SS | signoff |
+| static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.535% VDD, 0.536% VSS; cluster 1.308% VDD, 1.502% VSS (10.5 mV, at store SRAM 0) | signoff |
+| static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.669% VDD, 0.671% VSS; cluster 1.635% VDD, 1.878% VSS; both levels at the worst tile 1.113% (VDD, tile 3) and 1.135% (VSS, tile 2), on sign-off's workload power (tile 6.076 mW, cluster 180.5 mW), feed points and resistances | `make ir` |
+| flat timing of the whole cluster | reported per mode and corner | functional: setup -18.5 ps at SS (TNS -94.8 ps) from `scan_in[13]` to tile 6's chain head (`ctx_out[123]_reg/SI`), then other `scan_in` paths to -3.5 ps, the swap write bus from tile 6 (-7.1 ps), tile 2's feed (-5.2 ps) and a tile's own counter path (-2.1 ps); hold +22.3 ps at SS, +8.1 ps at FF; shift: setup +1,989.6 ps, hold +31.5 ps at SS and +8.1 ps at FF; mean clock latency 536.9 ps at the cluster's registers and 541.3 ps at the tiles' at SS | `make flat` |
 | scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches | `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes: tile and cluster, RTL and final netlists | `make xprop` |
-| tile timing model against the routed tile | within 5 ps at loads up to 46 fF | passes: clock-to-output within 2.9 ps at SS and TT and 3.0 ps at FF at 46 fF (5.7 ps in release 1.0, before the wire correction); setup and hold at every input agree | `make model-check` |
+| tile timing model against the routed tile | within 5 ps at loads up to 46 fF | passes: clock-to-output within 2.5 ps at SS at 46 fF (TT and FF in the record); setup and hold at every input agree | `make model-check` |
 | stream throughput, peak workload | at least 6,250 bytes per 1,000 cycles | 7,017 | bench `workload` |
 | bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels; tile 100% / 99.1%, 90% and 90%; cluster 99.8% / 98.8%, 96.7% and 90% | signoff |
 | gate-level bench | pass from random starts | tile passes; cluster passes | signoff |
-| tile size | nearest 27,000 placed instances | 31,339 placed standard cells, 901 of them hold cells (the specification's Size section gives where the cells go) | tile-seventh-pass |
-| cluster's own cells | at most 28,000 (sign-off ceiling) | 23,758 synthesized, 30,751 placed, 499 of them hold cells | signoff, cluster-tenth-pass |
+| tile size | nearest 27,000 placed instances | 31,152 placed standard cells, 983 of them hold cells (the specification's Size section gives where the cells go) | tile-eighth-pass |
+| cluster's own cells | at most 28,000 (sign-off ceiling) | 23,811 synthesized, 30,868 placed, 547 of them hold cells | signoff, cluster-eleventh-pass |
 | outline | tile 7,970 to 8,130 um2, cluster 125,800 to 128,300 um2 | tile 8,048.9 um2; cluster 127,059.2 um2 | signoff goals |
 | tile aspect, starting utilization | 4.75 to 5.25; 54% | 5.00; 53.99% | `make measure` |
 | channels between tiles | at most 10 um | 4.374 um, all seven | `make measure` |
 | SLVT share of instances | at most 32% at each level | 0% at both levels (LVT and RVT only) | `make measure` |
 | Murphi models, offset-wrap proof | pass | pass (888,554 and 86,180 states; 9 assertions proved) | `make model` (run at 2f38d1f; the models are unchanged since), `make formal` (in CI) |
 
-What changed in this run, each judged in `runs/eighth_pass.rst`:
+What changed in this run, each judged in `runs/ninth_pass.rst`:
 
-- The tile's reset joins `cv_ready` and `ctx_idle` in a gate of its own at each register
-  (an RTL change after freeze, for timing only; 05cdfe6, 763b543): `rst_n` no longer runs up the
-  tile to the ready logic. In this run `rst_n` misses instead through a hold cell of 190 ps that
-  hold repair put on its fan-out at global route.
-- A buffer beside each tile's clock pin in the cluster's tree, and the tile's model written for
-  the 20 ps transition that it gives (5876d3e): the slew at the pins fell from 49 to 80 ps to
-  17 to 21 ps, and the tiles' and the spine's registers are 2.7 ps apart on mean in flat timing
-  at SS (16.3 ps in release 1.0).
-- The model's clock-to-output tables gain 0.36 R C of the wire from each output's driver to its
-  port (236f098), fitted on release 1.0's tile; on this run's tile, which it was not fitted on,
-  model-check passes with 2.9, 2.9 and 3.0 ps at SS, TT and FF (5.7 ps in release 1.0).
-- A slew margin of 20% in the cluster's ECO repair (791694e): 227 slew pins before the ECO, 2
-  after its route.
-- The ECO's result stands only if it gains setup at SS with no marker and no new hold miss
-  (67a6aff). The ECO routes every net again from its guides, which moves wires that it did not
-  repair: on the tile it took setup from -84.3 to -212.4 ps and was rejected; on the cluster it
-  took -39.9 to -36.1 ps and stood. Routing only the changed nets among kept wires stopped with
-  DRT-1231 and then kept about 2,300 markers on a copy of the tile.
+- The tile's flow state (offset, slot, flags, byte offset) is placed in the report queue's
+  region, and the counters' context bits in the counters' region by name (b605303, eb5d9de):
+  the offset's increment, -84.3 ps in the eighth pass, is off the list of misses.
+- Hold repair at global route and in the ECO uses the two smallest hold cells (b605303): the
+  HB4xp67 of 190 ps on `rst_n`'s fan-out is gone, and the ECO took the remaining `rst_n` paths
+  off the list.
+- Delay cells on input branches for hold (`repair_input_hold`, b605303): on the eighth pass's
+  cluster it took the ingress path from -22.5 to +14.6 ps; in this run the tree left no such miss,
+  so it added nothing.
+- A last-byte flag per beat slot in the cluster's feed (5710fde, an RTL change after freeze, for
+  timing only): `head_lane` to `slot_position[0]` (-36.1 ps) is off the list; tile 2's feed still
+  reads -5.2 ps on `slot_last[3]`.
+- The final SPEF is an input of the tile's views (9faeb7f).
 
 What is closed: the specification, interfaces and review table (with the reset case of the
 second reading); the full-size RTL at both levels with its bench, reference model, coverage and
 mutants; the gate-level bench; the protocol models and the offset proof; both levels placed on
 designed floorplans with the planned clock trunks, routed to no router marker, with GDS and
-complete sign-off runs in both modes; at both levels equivalence, routing, drc, lvs, clocks, IR
-drop at the workload's power and the gate-level bench pass in sign-off, and the tile passes every
-electrical check; the project's own checks, each seen to fail on a bad input; the hand-off
+complete sign-off runs in both modes; at both levels equivalence, routing, drc, lvs, clocks,
+electrical checks, hold, IR drop at the workload's power and the gate-level bench pass in
+sign-off; the project's own checks, each seen to fail on a bad input; the hand-off
 (`make handoff`, last made from release 1.0), the grid plan (`doc/grid.rst`) and the integration
 notes (`doc/integration.rst`); CI, whose clean-clone run of `.ci/run` with an empty HOME is
 recorded in each closing note.
 
 What is open, each in `signoff/pending` with its best figure and cause:
 
-- the tile's setup, -84.3 ps at SS in this run (-22.4 ps in release 1.0): a `context_bits` path
-  across ten of the tile's sixteen bands through seven wire buffers, which read +12.0 ps on the
-  global-route estimate; `rst_n` through a shared hold cell; `rpt_ready` into the report queue.
-  The port registers are clocked early of the mean that the input budgets count from. The gap
-  between the global-route estimate and extraction on long nets, and the ECO's re-route, decide
-  the figure from run to run;
-- the cluster's slack: setup -36.1 ps in tile 2's feed (`head_lane` to `slot_position[0]`, 16
-  gates of logic; +3.8 ps in release 1.0, -27.2 ps before), which needs a shallower feed logic;
-  hold -24.4 ps at FF on `s_axis_tkeep[2]` into the ingress, whose register is clocked 44 ps
-  after the mean at FF and whose D has 16.5 ps of setup slack at SS, under the 40 ps that hold
-  repair keeps;
-- the cluster's slew: 2 pins over 0.32 ns at SS after the ECO (227 before it);
+- the tile's setup, -29.6 ps at SS (-22.4 ps in release 1.0): input paths from `rpt_ready` and
+  `ctx_start` into port registers, whose logic the floorplan's unit search placed away from both
+  ends (the last gate before `rpt_data[29]_reg` stands at y = 78 um in a segment's region, 58 um above its input gate),
+  since the search does not start from port registers; the port registers are also clocked early
+  of the mean that the input budgets count from;
+- the cluster's setup, -8.1 ps at SS: the swap write bus from tile 6 into store SRAM 11's write
+  register, and two paths in tile 2's feed, where extraction after the detailed route reads about
+  50 ps worse than the global route's estimate (the repair there keeps a 10 ps margin; the
+  tile's keeps 80 ps);
 - the cluster's levels check, which follows the tile's verdict;
-- the top's clock insertion, 522.1 ps at SS against the plan's 250 ps, since the tile's own
-  insertion (319.4 ps) and the trunk to its pin set the spine's;
-- the plan's 30 ps bound on the port registers' distance from the mean at the tile (38.2 ps);
-- flat functional setup: the tile's own -84.3 ps, and -26.1 ps on scan paths from the cluster's
-  `scan_in` ports to the tiles' chain heads, which the cluster's sign-off passes through the
-  tile's model: a Liberty model's setup arc takes no timing derate at the cluster, while flat
-  timing derates the tile's path to the chain head late and its capture clock early, and the
-  tile's port registers are clocked early of its mean; flat hold as in the cluster's slack.
+- the top's clock insertion, 537.2 ps at SS against the plan's 250 ps, since the tile's own
+  insertion (326.4 ps) and the trunk to its pin set the spine's;
+- the plan's 30 ps bound on the port registers' distance from the mean (tile 35.0 ps, cluster
+  47.8 ps);
+- flat functional setup, -18.5 ps on scan paths from the cluster's `scan_in` ports to the tiles'
+  chain heads, which the cluster's sign-off passes through the tile's model: a Liberty model's
+  setup arc takes no timing derate at the cluster, while flat timing derates the tile's path to
+  the chain head (hold cells that the tile's zero minimum input delay calls for) late and its
+  capture clock early.
 
 Weaknesses that no check judges: the tile model's output transition tables read 19 to 42 ps
 below the routed tile's port slews at 46 fF at SS (the routed delay calculation's driver waveform
 against the library's table; measured on release 1.0's tile), so cells that take tile outputs see
 slower slews in flat timing than through the model; the routed tile's earliest clock-to-output is
-up to 25.8 ps before the model's single arc (`cv_ready`), which only flat hold covers; the 0.36
-R C fraction is one fit over two groups of outputs (0.27 to 0.40 and 0.73 to 0.79 of R C); and the
-views stage's stamp lists the final database but not the final SPEF, which the final stage writes
-with it.
+up to 24.6 ps before the model's single arc (`rpt_valid`, at 92 fF), which only flat hold covers;
+and the 0.36 R C fraction is one fit over two groups of outputs (0.27 to 0.40 and 0.73 to 0.79 of
+R C). The new input-branch hold repair has been seen to work on one database only, since this
+run gave it nothing to do.
 
 RTL freeze: the RTL was frozen at commit 1284a3f. Commit 13ba40d changed the cluster's port gates
-after the freeze, for the reset case of the second reading, and commits 05cdfe6 and 763b543 the
-tile's reset gates at `cv_ready` and `ctx_idle`, for timing (their reasons are in the commit
-messages). Any later RTL change needs a reason from a report, a review or a failing test,
-written in its commit message.
+after the freeze, for the reset case of the second reading, commits 05cdfe6 and 763b543 the
+tile's reset gates at `cv_ready` and `ctx_idle`, for timing, and commit 5710fde the feed's pop,
+for timing (their reasons are in the commit messages). Any later RTL change needs a reason from a
+report, a review or a failing test, written in its commit message.
 
 ## Layout of the repository
 
