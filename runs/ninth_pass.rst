@@ -148,7 +148,17 @@ Sign-off (``signoff run signoff/rxe_cluster.toml --record``), as the run made it
             fail setup/func/SS: -0.008117 ns (at least 0), u_tile6/ctx_out[74] to u_store.g_memory[11].u_memory.write_data[74]_reg/D; 3 of 15874 endpoints miss, by 0.01365 ns in all
 
 Slew passes at every corner, so electrical failed on its pending row alone. The row was removed
-at commit 403dae6, with this run's recorded figures in ``runs/signoff.csv``.
+at commit 403dae6, with this run's recorded figures in ``runs/signoff.csv``, and sign-off ran again
+on the same databases at that commit (``signoff run signoff/rxe_cluster.toml -j 8`` with its own
+output folder, 37 min)::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        38 of 39 items passed
+    OPEN  levels       0 of 1 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF OPEN rxe_cluster (not signed off): 28 passed; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The record check, which compares the run's figures with ``runs/signoff.csv``, passes.
 
 - setup -8.1 ps at SS on 3 endpoints (13.7 ps in all; -36.1 ps on 9 in cluster-tenth-pass):
   ``u_tile6/ctx_out[74]`` to ``u_store.g_memory[11].u_memory.write_data[74]_reg``, the swap

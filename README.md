@@ -34,14 +34,15 @@ Earlier runs are listed in `runs/README.rst`. Sign-off's version is 1.6d.
 - cluster: as the run made it, SIGNOFF FAIL, 26 checks pass; failed: electrical, whose pending
   row had nothing left to cover (slew passes at every corner); open: slack (setup -8.1 ps at SS on
   3 endpoints; hold passes) and levels. With the row removed (commit 403dae6), sign-off of the
-  same databases gives the verdict in `runs/ninth_pass.rst`.
+  same databases gives SIGNOFF OPEN: 28 checks pass (the figures agree with `runs/signoff.csv`);
+  open: slack, levels.
 - own checks: ir, scan-sim, xprop, measure, model-check and gds-trace pass; `make flat` reports
   functional setup -18.5 ps at SS on scan paths from the cluster's `scan_in` ports to the tiles'
   chain heads, which the cluster's sign-off passes through the tile's model, and hold passes.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF OPEN: 26 pass, open: slack; cluster SIGNOFF FAIL as run: 26 pass, failed: electrical (a stale pending row), open: slack, levels | signoff, tile-eighth-pass, cluster-eleventh-pass |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF OPEN: 26 pass, open: slack; cluster SIGNOFF FAIL as run: 26 pass, failed: electrical (a stale pending row), open: slack, levels; at 403dae6 without that row, SIGNOFF OPEN: 28 pass, open: slack, levels | signoff, tile-eighth-pass, cluster-eleventh-pass |
 | core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile -29.6 ps at SS (6 of 10,955 endpoints, 87.6 ps in all; input paths into port registers), +87.7 ps at TT, +147.2 ps at FF; cluster -8.1 ps at SS (3 of 15,874 endpoints, 13.7 ps in all), +119.2 ps at TT, +182.5 ps at FF | signoff, same runs |
 | hold | no negative slack | tile +22.3 ps at SS, +12.6 ps at FF; cluster +33.2 ps at SS, +22.7 ps at TT, +10.1 ps at FF | same |
 | scan shift clock | 5.000 ns in shift mode | tile +1,570.4 ps setup at SS; cluster +1,978.9 ps setup at SS, with `rst_n` held at 1; hold as in function | same |
