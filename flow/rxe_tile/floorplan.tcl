@@ -122,6 +122,27 @@ while {[llength $frontier] > 0} {
   set frontier $next
 }
 
+# The gates next to the report ports' registers (their D logic and the inverters behind them) join
+# the report queue. The search does not start from port registers, and in run tile-eighth-pass it
+# gave the last gate before rpt_data[29]_reg a segment's unit, 58 um up the tile (-29.6 ps at SS).
+dict for {name ports} $register_ports {
+  if {[lsearch -glob $ports rpt_*] < 0} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni {D QN} || $net eq "NULL" || [llength [$net getITerms]] > $unit_fanout_limit + 1} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[$inst getName] ne $name && ![$inst isFixed] && ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        dict set unit [$inst getName] reports
+      }
+    }
+  }
+}
+
 # Cells that no unit reaches (ties, broadcast drivers) join the segment nearest the ports. Every
 # movable cell needs a region: the global placer keeps cells of no group out of all regions, and it
 # diverged (GPL-0305) when such cells were left over.
