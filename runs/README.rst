@@ -395,3 +395,14 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers after 8 iterations, 0 after the ECO's 6; sign-off: routing, drc, lvs pass; 0 slew pins
      - 5,352.5 (sign-off; 30,868 cells, 547 hold cells)
      - ninth_pass.rst
+   * - tile-report-port-neighbours-trial
+     - 4fa41ca with the report ports' neighbour rule (then committed), THREADS=10, tile-eighth-pass's synthesis
+     - tile, 128
+     - global route and repair
+     - +10.1 after the tree (estimate); -3.3 against the 80 ps margin after global-route repair
+     - -65.7 (placement)
+     - +14.2 (after the tree)
+     - -
+     - -
+     - -
+     - ninth_pass.rst

@@ -177,6 +177,23 @@ The record check, which compares the run's figures with ``runs/signoff.csv``, pa
 - 30,868 placed cells of the cluster's own, 547 of them hold cells (401 HB4xp67 from the tree,
   146 HB2xp67 from global route and the ECO); cell area 5,352.5 um2.
 
+A trial after the run, from tile-eighth-pass's synthesis (commit 4fa41ca with the rule below,
+10 threads, stopped after global route): the gates on the D and QN nets of the report ports'
+registers join the report region, so that the unit search cannot give them another unit. The
+rule moved 10 cells; ``_43802_`` stood at y = 13.2 um instead of 78.0 um after placement.
+
+=====================================  =====================  =====================
+Figure (flow's estimate)               tile-eighth-pass       trial
+=====================================  =====================  =====================
+placement, setup at SS                 -10.1 ps, TNS -81.5    -10.4 ps, TNS -65.7
+after the tree, setup at SS            -6.3 ps                +10.1 ps
+global-route repair against 80 ps      -47.2 ps               -3.3 ps
+(worst endpoint)                       (``rpt_data[29]``)     (``cv_ready_reg``)
+=====================================  =====================  =====================
+
+The rule is on main from commit b258f33; it has not been through detailed routing, extraction or
+sign-off, and the figures of this record do not include it.
+
 Before and after
 ----------------
 

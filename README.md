@@ -24,7 +24,7 @@ tile's unit rule for the counters' context bits, the same command ran again in t
 make kept the tile's synthesis, whose inputs are the same at both commits. The record is
 `runs/ninth_pass.rst`; every figure below comes from that run unless its row names another.
 Release 1.0 (git tag `release-1.0`, commit ac632e7, record `runs/release_1_0.rst`) remains the
-last release. The commits after eb5d9de change records, documents and `signoff/pending` only.
+last release. The commits after eb5d9de change records, documents and `signoff/pending`, and b258f33 the tile's floorplan rule below.
 Earlier runs are listed in `runs/README.rst`. Sign-off's version is 1.6d.
 
 **The design is not signed off.** Neither level reaches SIGNOFF PASS:
@@ -84,6 +84,12 @@ What changed in this run, each judged in `runs/ninth_pass.rst`:
   timing only): `head_lane` to `slot_position[0]` (-36.1 ps) is off the list; tile 2's feed still
   reads -5.2 ps on `slot_last[3]`.
 - The final SPEF is an input of the tile's views (9faeb7f).
+
+After the run, commit b258f33 gives the gates next to the report ports' registers the report
+queue's unit. It was judged on a trial from this run's synthesis to global route only (setup
++10.1 ps after the tree, -6.3 ps in the run; the global route's repair ended 3.3 ps short of its
+80 ps margin, 47.2 ps short in the run); it has not been routed or signed off, and no figure in
+the table above includes it.
 
 What is closed: the specification, interfaces and review table (with the reset case of the
 second reading); the full-size RTL at both levels with its bench, reference model, coverage and
