@@ -15,6 +15,13 @@ set hold_margin 15
 # Hold repair leaves a path at least this much setup slack: after the tree it put an HB4xp67 of
 # 144 ps at SS on tile 2's cv_ready path, the sign-off's worst in run cluster-third-pass
 set hold_setup_margin 40
+# Setup margin of the repair against the global route's estimate: in run cluster-eleventh-pass that
+# repair left +12.1 ps in tile 2's feed (slot_last[3]) and the extraction after detailed routing read
+# -45.2 ps on the same path, 57.3 ps less
+set route_setup_margin 60
+# Setup margin of the ECO's repair: in the same run it met +11.2 ps on the extracted parasitics and
+# the extraction after its incremental route read -8.1 ps, 19.3 ps less
+set eco_setup_margin 25
 # Slew margin of the ECO's repair, percent: in run cluster-ninth-pass the ECO met the slew limit on
 # its estimates, and after its detailed route 16 pins at SS read up to 0.347 ns against 0.32 ns
 set eco_slew_margin 20
