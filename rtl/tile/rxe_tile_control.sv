@@ -32,12 +32,6 @@ module rxe_tile_control (
   // register. rpt_empty's next value is left to synthesis: with the same gate there, a trial run
   // read -6.1 ps at SS from rpt_ready to rpt_empty_reg after the tree, its only miss.
   (* keep *) logic ready_next;
-  // ctx_start joins each of the two ready terms before the allocate select, so that neither late
-  // input passes through the other's gates: with ctx_start folded into the select's cone, run
-  // tile-eighth-pass placed those gates 75 um from the port and read -39.8 ps at SS to cv_ready.
-  (* keep *) logic allocate_late;
-  (* keep *) logic ready_open_held;
-  (* keep *) logic ready_open_tight;
   (* keep *) logic idle_next;
   logic            empty_next;
 
@@ -50,10 +44,7 @@ module rxe_tile_control (
   assign swap_holds_port = word_load[0] || word_load[1] || word_load[2];
   assign ready_held = tile_enable && !swap_holds_port && reserved <= 4'd3;
   assign ready_tight = tile_enable && !swap_holds_port && reserved <= 4'd2;
-  assign allocate_late = queue_allocate;
-  assign ready_open_held = ready_held && !ctx_start;
-  assign ready_open_tight = ready_tight && !ctx_start;
-  assign ready_next = allocate_late ? ready_open_tight : ready_open_held;
+  assign ready_next = (queue_allocate ? ready_tight : ready_held) && !ctx_start;
 
   // STATUS
   // These use cv_valid and ctx_start of this cycle, so that a transfer shows in the next cycle.
