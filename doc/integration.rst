@@ -77,8 +77,10 @@ gates and leaf buffers. Each SRAM's clock pin has a buffer of its own. From comm
 after release 1.0, the tree drives each tile's clock pin from a buffer of its own below the
 tile, and the tile's model is written for a 20 ps transition at that pin; run cluster-tenth-pass
 (not handed off) reads 17.3 to 20.8 ps there at SS and a mean of 522.1 ps at the cluster's
-registers (record *Eighth pass*), and run cluster-eleventh-pass (not handed off) a mean of
-537.2 ps at SS, 404.9 ps at TT and 328.7 ps at FF (record *Ninth pass*).
+registers (record *Eighth pass*), run cluster-eleventh-pass (not handed off) a mean of
+537.2 ps at SS, 404.9 ps at TT and 328.7 ps at FF (record *Ninth pass*), and run
+cluster-twelfth-pass (not handed off) 544.1 ps at SS, 410.5 ps at TT and 333.4 ps at FF (record
+*Tenth pass*).
 
 The port budgets count from the mean clock arrival at the cluster's registers, so the chip's tree
 must clock the parser's and the result queue's registers at that same arrival. Sign-off gives

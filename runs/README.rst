@@ -406,3 +406,47 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - -
      - -
      - ninth_pass.rst
+   * - tile-ninth-pass
+     - cab562a, THREADS=10, new worktree, empty build
+     - tile, 128
+     - GDS, views, complete sign-off run
+     - -18.7 (flow, extracted), -20.6 (sign-off, func)
+     - -40.7 (flow), -45.3 (sign-off)
+     - +12.1
+     - 0 (global route)
+     - 0 router markers after 10 iterations; ECO rejected (-18.7 to -24.0 ps); sign-off: routing, drc, lvs pass
+     - 4,714.2 (sign-off; 30,920 cells, 847 hold cells)
+     - tenth_pass.rst
+   * - cluster-twelfth-pass
+     - cab562a, THREADS=10, tile views of tile-ninth-pass; global-route setup margin 60 ps, ECO 25 ps
+     - cluster, 128
+     - GDS, complete sign-off run, own checks
+     - +14.4 (flow, extracted, and sign-off, func)
+     - 0.0
+     - +9.6 (sign-off; flow -1.3)
+     - 0 (global route)
+     - 0 router markers after 8 iterations; ECO rejected (+14.4 to -9.1 ps); sign-off: routing, drc, lvs pass; 84 slew pins at SS
+     - 5,328.9 (sign-off; 30,514 cells, 519 hold cells)
+     - tenth_pass.rst
+   * - cluster-feed-padding-trial, cluster-routability-trial
+     - e8102a3 with trial settings (not committed), THREADS=4, cluster-eleventh-pass's tile views
+     - cluster, 128
+     - placement; global route and repair (routability)
+     - -14.4 (padding, unchanged), -36.3 (routability, placement estimate); -209.0 before the global-route repair
+     - -45.9, -209.6 (placement)
+     - -
+     - -
+     - -
+     - -
+     - tenth_pass.rst
+   * - tile-open-gate-trial
+     - cab562a with a held-open clock gate for the ungated registers (not committed), THREADS=3, tile-ninth-pass's placement
+     - tile, 128
+     - GDS, sign-off run (not recorded)
+     - +18.4 (flow, extracted; the flow timed no path from the registers behind the open gates), -230.2 (sign-off, func)
+     - -
+     - -44.4 (sign-off, SS)
+     - 0 (global route)
+     - 0 router markers; ECO rejected
+     - -
+     - tenth_pass.rst

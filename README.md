@@ -9,87 +9,74 @@ Yosys and OpenROAD flow driven by make.
 
 ![routed cluster](runs/rxe_cluster/layout.png)
 
-The routed cluster of run cluster-eleventh-pass (commit eb5d9de): the eight tiles along the north
+The routed cluster of run cluster-twelfth-pass (commit cab562a): the eight tiles along the north
 (grey logic in blue frames), the class-table SRAMs (orange) under each tile's east edge in the
 feed band, the store row of twelve SRAMs in six pairs along the south with the spine's logic
 between them, and the grid's M7 to M9 straps with the VDD (red) and VSS (blue) bumps.
 
 ## Status: not signed off
 
-The latest run is `make -j2 signoff THREADS=10` at commit eb5d9de: the tile (run
-tile-eighth-pass), its views, the cluster on those views (run cluster-eleventh-pass), sign-off on
-both levels and the own checks, in a new worktree whose build folder started empty. The run was
-started at 9faeb7f and stopped after the tile's placement; at eb5d9de, which changes only the
-tile's unit rule for the counters' context bits, the same command ran again in that build, and
-make kept the tile's synthesis, whose inputs are the same at both commits. The record is
-`runs/ninth_pass.rst`; every figure below comes from that run unless its row names another.
+The latest run is one `make -j2 signoff THREADS=10` at commit cab562a, in a new worktree whose
+build folder started empty: the tile (run tile-ninth-pass), its views, the cluster on those
+views (run cluster-twelfth-pass), sign-off on both levels and the own checks. The record is
+`runs/tenth_pass.rst`; every figure below comes from that run unless its row names another.
 Release 1.0 (git tag `release-1.0`, commit ac632e7, record `runs/release_1_0.rst`) remains the
-last release. The commits after eb5d9de change records, documents and `signoff/pending`, and b258f33 the tile's floorplan rule below.
-Earlier runs are listed in `runs/README.rst`. Sign-off's version is 1.6d.
+last release. The commits after cab562a change records, documents, `signoff/pending` and the flat
+timing script's report of paths across the tiles' boundary. Earlier runs are listed in
+`runs/README.rst`. Sign-off's version is 1.6d.
 
 **The design is not signed off.** Neither level reaches SIGNOFF PASS:
 
-- tile: SIGNOFF OPEN, 26 checks pass; open: slack (setup -29.6 ps at SS on 6 endpoints;
-  -84.3 ps in the eighth pass).
-- cluster: as the run made it, SIGNOFF FAIL, 26 checks pass; failed: electrical, whose pending
-  row had nothing left to cover (slew passes at every corner); open: slack (setup -8.1 ps at SS on
-  3 endpoints; hold passes) and levels. With the row removed (commit 403dae6), sign-off of the
-  same databases gives SIGNOFF OPEN: 28 checks pass (the figures agree with `runs/signoff.csv`);
-  open: slack, levels.
+- tile: SIGNOFF OPEN, 26 checks pass; open: slack (setup -20.6 ps at SS on 4 endpoints; -29.6 ps
+  in the ninth pass; hold passes).
+- cluster: as the run made it, SIGNOFF FAIL, 26 checks pass; failed: electrical (84 pins over the
+  slew limit at SS) and slack, whose pending row had nothing left to cover: setup and hold pass
+  at every mode and corner (setup +14.4 ps at SS; -8.1 ps in the ninth pass). Open: levels. The
+  rxe_cluster:slack row is removed and an rxe_cluster:electrical row added after the run.
 - own checks: ir, scan-sim, xprop, measure, model-check and gds-trace pass; `make flat` reports
-  functional setup -18.5 ps at SS on scan paths from the cluster's `scan_in` ports to the tiles'
-  chain heads, which the cluster's sign-off passes through the tile's model, and hold passes.
+  functional setup -18.7 ps at SS on the tiles' own paths, and -2.3 ps on the worst path across
+  a tile's boundary (`scan_in[0]` to tile 0's chain head); hold passes.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF OPEN: 26 pass, open: slack; cluster SIGNOFF FAIL as run: 26 pass, failed: electrical (a stale pending row), open: slack, levels; at 403dae6 without that row, SIGNOFF OPEN: 28 pass, open: slack, levels | signoff, tile-eighth-pass, cluster-eleventh-pass |
-| core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile -29.6 ps at SS (6 of 10,955 endpoints, 87.6 ps in all; input paths into port registers), +87.7 ps at TT, +147.2 ps at FF; cluster -8.1 ps at SS (3 of 15,874 endpoints, 13.7 ps in all), +119.2 ps at TT, +182.5 ps at FF | signoff, same runs |
-| hold | no negative slack | tile +22.3 ps at SS, +12.6 ps at FF; cluster +33.2 ps at SS, +22.7 ps at TT, +10.1 ps at FF | same |
-| scan shift clock | 5.000 ns in shift mode | tile +1,570.4 ps setup at SS; cluster +1,978.9 ps setup at SS, with `rst_n` held at 1; hold as in function | same |
-| detailed routing, drc, lvs | no marker, pass | tile: 0 router markers after 5 iterations, 0 after the ECO's 6; cluster: 0 after 8 and after the ECO's 6; routing, drc and lvs pass at both levels | same |
-| slew, capacitance, fanout | within the kit's limits | pass at both levels and every corner (cluster: 2 slew pins at SS in the eighth pass) | signoff |
-| clock trees | plan: the tile's trunk up its centre line, the cluster's along the channel band, spine registers with the tiles' | both built so by the project's own tree script (`flow/clock_trunk.tcl`), with a buffer beside each tile's clock pin; tile pins reached at up to 247.3 ps at SS | tile-eighth-pass, cluster-eleventh-pass, `make measure` |
-| clock-pin slew at TT | at most 60 ps | tile 44.0 ps; cluster 42.7 ps | signoff |
-| port registers from the mean clock arrival | at most 30 ps (plan), sign-off's bound 50 ps | tile 35.0 ps at SS; cluster 47.8 ps at SS (`u_swap_bus.read_last[11]`), 27.9 ps at FF; both meet sign-off's bound, not the plan's | signoff |
-| clock insertion | plan: under 250 ps at the top | tile mean 326.4 ps at SS; cluster registers' mean 537.2 ps at SS | signoff |
-| static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.535% VDD, 0.536% VSS; cluster 1.308% VDD, 1.502% VSS (10.5 mV, at store SRAM 0) | signoff |
-| static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.669% VDD, 0.671% VSS; cluster 1.635% VDD, 1.878% VSS; both levels at the worst tile 1.113% (VDD, tile 3) and 1.135% (VSS, tile 2), on sign-off's workload power (tile 6.076 mW, cluster 180.5 mW), feed points and resistances | `make ir` |
-| flat timing of the whole cluster | reported per mode and corner | functional: setup -18.5 ps at SS (TNS -94.8 ps) from `scan_in[13]` to tile 6's chain head (`ctx_out[123]_reg/SI`), then other `scan_in` paths to -3.5 ps, the swap write bus from tile 6 (-7.1 ps), tile 2's feed (-5.2 ps) and a tile's own counter path (-2.1 ps); hold +22.3 ps at SS, +8.1 ps at FF; shift: setup +1,989.6 ps, hold +31.5 ps at SS and +8.1 ps at FF; mean clock latency 536.9 ps at the cluster's registers and 541.3 ps at the tiles' at SS | `make flat` |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF OPEN: 26 pass, open: slack; cluster SIGNOFF FAIL as run: 26 pass, failed: electrical, slack (a stale pending row), open: levels | signoff, tile-ninth-pass, cluster-twelfth-pass |
+| core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile -20.6 ps at SS (4 of 10,957 endpoints, 45.3 ps in all; paths into registers of the port band that the tree clocks early), +91.6 ps at TT, +148.6 ps at FF; cluster +14.4 ps at SS, +170.2 ps at TT, +232.4 ps at FF | signoff, same runs |
+| hold | no negative slack | tile +29.9 ps at SS, +12.1 ps at FF; cluster +25.5 ps at SS, +19.0 ps at TT, +9.6 ps at FF | same |
+| scan shift clock | 5.000 ns in shift mode | tile +1,579.4 ps setup at SS; cluster +2,007.8 ps setup at SS, with `rst_n` held at 1; hold as in function | same |
+| detailed routing, drc, lvs | no marker, pass | tile: 0 router markers after 10 iterations; cluster: 0 after 8; both ECOs rejected (the routed databases stand); routing, drc and lvs pass at both levels | same |
+| slew, capacitance, fanout | within the kit's limits | tile passes; cluster: 84 pins over 0.32 ns at SS (worst 0.425 ns, `u_swap_bus.capture[116]`), TT and FF pass | signoff |
+| clock trees | plan: the tile's trunk up its centre line, the cluster's along the channel band, spine registers with the tiles' | both built so by the project's own tree script (`flow/clock_trunk.tcl`), with a buffer beside each tile's clock pin; tile pins reached at up to 237.6 ps at SS | tile-ninth-pass, cluster-twelfth-pass, `make measure` |
+| clock-pin slew at TT | at most 60 ps | tile 39.1 ps; cluster 42.4 ps | signoff |
+| port registers from the mean clock arrival | at most 30 ps (plan), sign-off's bound 50 ps | tile 49.1 ps at SS (`u_reports.valid[0]`), 23.1 ps at FF; cluster 37.1 ps at SS, 17.0 ps at FF; both meet sign-off's bound, not the plan's | signoff |
+| clock insertion | plan: under 250 ps at the top | tile mean 327.0 ps at SS; cluster registers' mean 544.1 ps at SS | signoff |
+| static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.509% VDD, 0.507% VSS; cluster 1.308% VDD (at store SRAM 1), 1.530% VSS (10.7 mV, at `clock_tap_2_4`) | signoff |
+| static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.637% VDD, 0.634% VSS; cluster 1.635% VDD, 1.912% VSS; both levels at the worst tile 1.079% (VDD, tile 3) and 1.097% (VSS, tile 2), on sign-off's workload power (tile 6.051 mW, cluster 180.3 mW), feed points and resistances | `make ir` |
+| flat timing of the whole cluster | reported per mode and corner | functional: setup -18.7 ps at SS (TNS -201.2 ps) on each tile's own paths (`context_bits[18]` to `cv_ready_reg`); across a tile's boundary `scan_in[0]` and `scan_in[15]` to chain heads -2.3 and -1.5 ps, then +1.5 ps and above (a query of the same timing); hold +25.5 ps at SS, +11.3 ps at FF; shift: setup +2,022.0 ps, hold +37.9 ps at SS and +12.2 ps at FF; mean clock latency 543.7 ps at the cluster's registers and 545.1 ps at the tiles' at SS | `make flat` |
 | scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches | `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes: tile and cluster, RTL and final netlists | `make xprop` |
-| tile timing model against the routed tile | within 5 ps at loads up to 46 fF | passes: clock-to-output within 2.5 ps at SS at 46 fF (TT and FF in the record); setup and hold at every input agree | `make model-check` |
+| tile timing model against the routed tile | within 5 ps at loads up to 46 fF | passes: clock-to-output within 2.5 ps at SS at 46 fF (2.5 ps at TT, 2.6 ps at FF); setup and hold at every input agree | `make model-check` |
 | stream throughput, peak workload | at least 6,250 bytes per 1,000 cycles | 7,017 | bench `workload` |
 | bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels; tile 100% / 99.1%, 90% and 90%; cluster 99.8% / 98.8%, 96.7% and 90% | signoff |
 | gate-level bench | pass from random starts | tile passes; cluster passes | signoff |
-| tile size | nearest 27,000 placed instances | 31,152 placed standard cells, 983 of them hold cells (the specification's Size section gives where the cells go) | tile-eighth-pass |
-| cluster's own cells | at most 28,000 (sign-off ceiling) | 23,811 synthesized, 30,868 placed, 547 of them hold cells | signoff, cluster-eleventh-pass |
+| tile size | nearest 27,000 placed instances | 30,920 placed standard cells, 847 of them hold cells (the specification's Size section gives where the cells go) | tile-ninth-pass |
+| cluster's own cells | at most 28,000 (sign-off ceiling) | 23,811 synthesized, 30,514 placed, 519 of them hold cells | signoff, cluster-twelfth-pass |
 | outline | tile 7,970 to 8,130 um2, cluster 125,800 to 128,300 um2 | tile 8,048.9 um2; cluster 127,059.2 um2 | signoff goals |
-| tile aspect, starting utilization | 4.75 to 5.25; 54% | 5.00; 53.99% | `make measure` |
+| tile aspect, starting utilization | 4.75 to 5.25; 54% | 5.00; 54.03% | `make measure` |
 | channels between tiles | at most 10 um | 4.374 um, all seven | `make measure` |
 | SLVT share of instances | at most 32% at each level | 0% at both levels (LVT and RVT only) | `make measure` |
 | Murphi models, offset-wrap proof | pass | pass (888,554 and 86,180 states; 9 assertions proved) | `make model` (run at 2f38d1f; the models are unchanged since), `make formal` (in CI) |
 
-What changed in this run, each judged in `runs/ninth_pass.rst`:
+What changed in this run, each judged in `runs/tenth_pass.rst`:
 
-- The tile's flow state (offset, slot, flags, byte offset) is placed in the report queue's
-  region, and the counters' context bits in the counters' region by name (b605303, eb5d9de):
-  the offset's increment, -84.3 ps in the eighth pass, is off the list of misses.
-- Hold repair at global route and in the ECO uses the two smallest hold cells (b605303): the
-  HB4xp67 of 190 ps on `rst_n`'s fan-out is gone, and the ECO took the remaining `rst_n` paths
-  off the list.
-- Delay cells on input branches for hold (`repair_input_hold`, b605303): on the eighth pass's
-  cluster it took the ingress path from -22.5 to +14.6 ps; in this run the tree left no such miss,
-  so it added nothing.
-- A last-byte flag per beat slot in the cluster's feed (5710fde, an RTL change after freeze, for
-  timing only): `head_lane` to `slot_position[0]` (-36.1 ps) is off the list; tile 2's feed still
-  reads -5.2 ps on `slot_last[3]`.
-- The final SPEF is an input of the tile's views (9faeb7f).
-
-After the run, commit b258f33 gives the gates next to the report ports' registers the report
-queue's unit. It was judged on a trial from this run's synthesis to global route only (setup
-+10.1 ps after the tree, -6.3 ps in the run; the global route's repair ended 3.3 ps short of its
-80 ps margin, 47.2 ps short in the run); it has not been routed or signed off, and no figure in
-the table above includes it.
+- The gates next to the report ports' registers take the report queue's unit (b258f33):
+  `rpt_ready`'s paths, the ninth pass's worst (-29.6 ps in sign-off), read +44.6 ps in the flow's
+  extracted timing.
+- The cluster's repair at global route keeps 60 ps of setup margin and its ECO 25 ps (e8102a3),
+  from the estimate-to-extraction gaps of the ninth pass: tile 2's feed reads +14.4 ps after
+  extraction (-45.2 ps before), and the cluster's setup passes in sign-off.
+- The ECO stage was rejected at both levels: its detailed route, which routes every net again,
+  took the tile from -18.7 to -24.0 ps and tile 2's feed from +14.4 to -9.1 ps. At the cluster
+  this left the 84 slew pins that its repair had fixed.
 
 What is closed: the specification, interfaces and review table (with the reset case of the
 second reading); the full-size RTL at both levels with its bench, reference model, coverage and
@@ -104,25 +91,23 @@ recorded in each closing note.
 
 What is open, each in `signoff/pending` with its best figure and cause:
 
-- the tile's setup, -29.6 ps at SS (-22.4 ps in release 1.0): input paths from `rpt_ready` and
-  `ctx_start` into port registers, whose logic the floorplan's unit search placed away from both
-  ends (the last gate before `rpt_data[29]_reg` stands at y = 78 um in a segment's region, 58 um above its input gate),
-  since the search does not start from port registers; the port registers are also clocked early
-  of the mean that the input budgets count from;
-- the cluster's setup, -8.1 ps at SS: the swap write bus from tile 6 into store SRAM 11's write
-  register, and two paths in tile 2's feed, where extraction after the detailed route reads about
-  50 ps worse than the global route's estimate (the repair there keeps a 10 ps margin; the
-  tile's keeps 80 ps);
+- the tile's setup, -20.6 ps at SS: `rst_n` to `c0_valid_reg` (through a hold cell of 150 ps on
+  `rst_n`'s fan-out), the allocate term to `cv_ready_reg` and the report queue's entry 3 gate
+  enables, all ending in the port band, whose ungated registers the tree clocks 24.9 ps before
+  the gated ones on average (their gate stage is a buffer where the others have a clock gate);
+  a held-open clock gate in that stage was tried and dropped, because the flow's timer stopped
+  launching paths from the registers behind it (sign-off read -230.2 ps on that trial);
+- the cluster's slew, 84 pins over the limit at SS, which the ECO repaired but could not keep
+  (its route took tile 2's feed below zero); the global-route repair keeps no slew margin at the
+  cluster;
 - the cluster's levels check, which follows the tile's verdict;
-- the top's clock insertion, 537.2 ps at SS against the plan's 250 ps, since the tile's own
-  insertion (326.4 ps) and the trunk to its pin set the spine's;
-- the plan's 30 ps bound on the port registers' distance from the mean (tile 35.0 ps, cluster
-  47.8 ps);
-- flat functional setup, -18.5 ps on scan paths from the cluster's `scan_in` ports to the tiles'
-  chain heads, which the cluster's sign-off passes through the tile's model: a Liberty model's
-  setup arc takes no timing derate at the cluster, while flat timing derates the tile's path to
-  the chain head (hold cells that the tile's zero minimum input delay calls for) late and its
-  capture clock early.
+- the top's clock insertion, 544.1 ps at SS against the plan's 250 ps, since the tile's own
+  insertion (327.0 ps) and the trunk to its pin set the spine's;
+- the plan's 30 ps bound on the port registers' distance from the mean (tile 49.1 ps, cluster
+  37.1 ps);
+- flat functional setup: -18.7 ps on the tiles' own paths, and -2.3 ps on scan paths from the
+  cluster's `scan_in` ports to the tiles' chain heads, which the cluster's sign-off passes through
+  the tile's model (a Liberty model's setup arc takes no timing derate at the cluster).
 
 Weaknesses that no check judges: the tile model's output transition tables read 19 to 42 ps
 below the routed tile's port slews at 46 fF at SS (the routed delay calculation's driver waveform
@@ -130,13 +115,17 @@ against the library's table; measured on release 1.0's tile), so cells that take
 slower slews in flat timing than through the model; the routed tile's earliest clock-to-output is
 up to 24.6 ps before the model's single arc (`rpt_valid`, at 92 fF), which only flat hold covers;
 and the 0.36 R C fraction is one fit over two groups of outputs (0.27 to 0.40 and 0.73 to 0.79 of
-R C). The new input-branch hold repair has been seen to work on one database only, since this
-run gave it nothing to do.
+R C). The input-branch hold repair has been seen to work on one database only; it found nothing
+to do in the ninth and tenth passes. In synthesis, yosys's `opt_share` takes the driver from two of
+the tile control's kept nets (`ready_held`, `ready_tight`), which come out as tie-low copies with
+no loads: the function is unchanged, but those nets do not hold the structure that the RTL's
+comment describes (`runs/tenth_pass.rst`).
 
 RTL freeze: the RTL was frozen at commit 1284a3f. Commit 13ba40d changed the cluster's port gates
 after the freeze, for the reset case of the second reading, commits 05cdfe6 and 763b543 the
 tile's reset gates at `cv_ready` and `ctx_idle`, for timing, and commit 5710fde the feed's pop,
-for timing (their reasons are in the commit messages). Any later RTL change needs a reason from a
+for timing (their reasons are in the commit messages). Commit 1b7a608, a timing change to the
+tile control, was reverted by cab562a before any run used it. Any later RTL change needs a reason from a
 report, a review or a failing test, written in its commit message.
 
 ## Layout of the repository
