@@ -162,10 +162,11 @@ Own checks (``make signoff`` ran them after sign-off)
 - gds-trace: 0 shorts, 0 opens.
 - flat timing (``make flat``): functional setup -18.7 ps at SS (TNS -201.2 ps) on each tile's own
   paths (rxe_tile:slack); hold +25.5 ps at SS, +11.3 ps at FF; shift setup +2,022.0 ps, hold
-  +37.9 ps at SS and +12.2 ps at FF. Of the paths whose ends are not in one tile, a query of the
-  same timing found ``scan_in[0]`` to tile 0's chain head (-2.3 ps) and ``scan_in[15]`` to tile
-  7's (-1.5 ps) below zero, and tile 2's feed at +14.4 ps; the flat timing script now writes
-  those paths (``*_crossing.txt``).
+  +37.9 ps at SS and +12.2 ps at FF. After the run the flat timing script was extended to list
+  the worst setup paths whose ends are not in one tile (``func_SS_crossing.txt`` and the like);
+  run again in functional mode on the same databases, it lists ``scan_in[0]`` to tile 0's chain
+  head (-2.3 ps) and ``scan_in[15]`` to tile 7's (-1.5 ps) below zero, then ``scan_in[1]``
+  (+1.5 ps); tile 2's feed reads +14.4 ps. At FF the worst such path has +170.6 ps.
 
 Trials during the run (not in the run, none committed)
 -------------------------------------------------------
@@ -193,8 +194,11 @@ ungated registers' gate-stage buffer   after detailed routing (-18.7 ps in the r
                                        flow's timer (OpenROAD, from the database) a register
                                        behind such a gate has the clock on its clock pin but
                                        launches no path (``report_checks -from`` its clock pin:
-                                       "No paths found"), so every figure of the flow left those
-                                       registers out. Not taken
+                                       "No paths found"): with enable and test enable at 1, the
+                                       timer disables the gate's CLK to GCLK arcs as constant
+                                       (``report_disabled_edges``: "CLK GCLK constant ENA=1
+                                       SE=1"). Every figure of the flow left those registers
+                                       out. Not taken
 =====================================  ============================================================
 
 Weaknesses found in this session

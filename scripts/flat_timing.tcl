@@ -143,6 +143,32 @@ foreach corner {SS FF} {
   report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} >> $report
   lappend lines [format "%-6s %-3s flat        setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 }
+# Worst setup paths that cross a tile's boundary (start and end not in one tile), one line each:
+# the paths that the levels' own sign-off runs time only through the tile's model
+foreach corner {SS FF} {
+  set crossing {}
+  foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count 2000 -endpoint_path_count 1] {
+    set from [get_full_name [get_property $path_end startpoint]]
+    set to [get_full_name [get_property $path_end endpoint]]
+    if {[regexp {^(u_tile\d+)/} $from -> from_tile] && [regexp {^(u_tile\d+)/} $to -> to_tile] && $from_tile eq $to_tile} {
+      continue
+    }
+    lappend crossing [list [get_property $path_end slack] $from $to]
+  }
+  # The path groups come one after another (the max_delay paths first), so the list is sorted here
+  set crossing [lrange [lsort -real -index 0 $crossing] 0 19]
+  if {[llength $crossing] == 0} {
+    error "no setup path of mode $mode at $corner crosses a tile's boundary among the worst 2000 endpoints"
+  }
+  set file [open $out/${mode}_${corner}_crossing.txt w]
+  puts $file "setup paths of mode $mode at $corner whose ends are not in one tile, worst 20, slack in ps"
+  foreach item $crossing {
+    puts $file [format "%8.1f  %s  ->  %s" {*}$item]
+  }
+  close $file
+  lassign [lindex $crossing 0] slack from to
+  lappend lines [format "%-6s %-3s flat        crossing setup WNS %8.1f  %s to %s" $mode $corner $slack $from $to]
+}
 foreach corner {SS FF} {
   set channel [open $out/${mode}_$corner.txt]
   set text [read $channel]

@@ -51,7 +51,7 @@ timing script's report of paths across the tiles' boundary. Earlier runs are lis
 | clock insertion | plan: under 250 ps at the top | tile mean 327.0 ps at SS; cluster registers' mean 544.1 ps at SS | signoff |
 | static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.509% VDD, 0.507% VSS; cluster 1.308% VDD (at store SRAM 1), 1.530% VSS (10.7 mV, at `clock_tap_2_4`) | signoff |
 | static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.637% VDD, 0.634% VSS; cluster 1.635% VDD, 1.912% VSS; both levels at the worst tile 1.079% (VDD, tile 3) and 1.097% (VSS, tile 2), on sign-off's workload power (tile 6.051 mW, cluster 180.3 mW), feed points and resistances | `make ir` |
-| flat timing of the whole cluster | reported per mode and corner | functional: setup -18.7 ps at SS (TNS -201.2 ps) on each tile's own paths (`context_bits[18]` to `cv_ready_reg`); across a tile's boundary `scan_in[0]` and `scan_in[15]` to chain heads -2.3 and -1.5 ps, then +1.5 ps and above (a query of the same timing); hold +25.5 ps at SS, +11.3 ps at FF; shift: setup +2,022.0 ps, hold +37.9 ps at SS and +12.2 ps at FF; mean clock latency 543.7 ps at the cluster's registers and 545.1 ps at the tiles' at SS | `make flat` |
+| flat timing of the whole cluster | reported per mode and corner | functional: setup -18.7 ps at SS (TNS -201.2 ps) on each tile's own paths (`context_bits[18]` to `cv_ready_reg`); across a tile's boundary `scan_in[0]` and `scan_in[15]` to chain heads -2.3 and -1.5 ps, then +1.5 ps and above (the script's crossing list, added after the run and run on the same databases); hold +25.5 ps at SS, +11.3 ps at FF; shift: setup +2,022.0 ps, hold +37.9 ps at SS and +12.2 ps at FF; mean clock latency 543.7 ps at the cluster's registers and 545.1 ps at the tiles' at SS | `make flat` |
 | scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches | `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes: tile and cluster, RTL and final netlists | `make xprop` |
 | tile timing model against the routed tile | within 5 ps at loads up to 46 fF | passes: clock-to-output within 2.5 ps at SS at 46 fF (2.5 ps at TT, 2.6 ps at FF); setup and hold at every input agree | `make model-check` |
