@@ -450,3 +450,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers; ECO rejected
      - -
      - tenth_pass.rst
+   * - cluster-twelfth-pass, sign-off again
+     - 02cbc99 (pending rows updated), same databases
+     - cluster, 128
+     - complete sign-off run: SIGNOFF OPEN, 28 pass; open: electrical, levels; record passes
+     - +14.4 (sign-off, func)
+     - 0.0
+     - +9.6
+     - -
+     - routing, drc, lvs pass; 84 slew pins at SS
+     - 5,328.9 (sign-off)
+     - tenth_pass.rst
+   * - tile-second-gate-buffer-trial
+     - cab562a with a second buffer before the ungated registers' gate stage (not committed), THREADS=6, tile-ninth-pass's placement, no ECO
+     - tile, 128
+     - GDS, sign-off run (not recorded)
+     - -12.9 (sign-off, func)
+     - -30.2 (sign-off)
+     - +2.4 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers
+     - -
+     - tenth_pass.rst

@@ -147,7 +147,14 @@ Sign-off (``signoff run signoff/rxe_cluster.toml --record``), as the run made it
   cells (416 HB4xp67, 103 HB2xp67); cell area 5,328.9 um2.
 
 signoff/pending after the run: the rxe_cluster:slack row is removed, and a row
-rxe_cluster:electrical holds the 84 slew pins with the cause above.
+rxe_cluster:electrical holds the 84 slew pins with the cause above. With those rows (commit
+02cbc99, whose ``runs/signoff.csv`` holds this run's figures), ``signoff run
+signoff/rxe_cluster.toml`` on the same databases gives::
+
+    OPEN  electrical   11 of 13 items passed
+    OPEN  levels       0 of 1 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF OPEN rxe_cluster (not signed off): 28 passed; open: electrical, levels
 
 Own checks (``make signoff`` ran them after sign-off)
 -----------------------------------------------------
@@ -199,6 +206,18 @@ ungated registers' gate-stage buffer   after detailed routing (-18.7 ps in the r
                                        (``report_disabled_edges``: "CLK GCLK constant ENA=1
                                        SE=1"). Every figure of the flow left those registers
                                        out. Not taken
+a second BUFx4 before each gate-stage  from tile-ninth-pass's placement, no ECO (detailed route to
+buffer of the ungated registers        final database): after the tree setup +9.9 ps, hold +14.5 ps
+                                       at FF; the global-route repair ended 0.4 ps short of its
+                                       80 ps margin (3.3 ps short in the run); 0 router markers.
+                                       Sign-off of the final layout (``signoff run
+                                       signoff/rxe_tile.toml``, not recorded; timing checks read
+                                       at 09:50, before its last checks ended): setup -12.9 ps at
+                                       SS on 4 endpoints, 30.2 ps in all (``context_bits[24]`` to
+                                       ``cv_ready_reg``; -20.6 ps and 45.3 ps in the run), +113.5
+                                       ps at TT, +167.7 ps at FF; hold +24.2 ps at SS, +2.4 ps at
+                                       FF; electrical passes; 957 hold cells (847 in the run).
+                                       Not committed; the next step for the tile
 =====================================  ============================================================
 
 Weaknesses found in this session
@@ -225,5 +244,6 @@ Next
 - Cluster: a slew margin at the global-route repair (the tile's 25%), so that the routed database
   meets the slew limit without the ECO; give each feed the room that its routing needs (the
   density map's strips), judged at global route on the feed's estimate.
-- Tile: bring the ungated registers' clock to the gated ones' with cells that the flow times
-  (buffers), judged on sign-off's timing of the trial, not the flow's alone.
+- Tile: bring the ungated registers' clock to the gated ones' with cells that the flow times; the
+  second gate-stage buffer above (-12.9 ps in sign-off without an ECO) is the first candidate,
+  with the allocate term's path to ``cv_ready_reg`` as the remaining miss.

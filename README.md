@@ -32,14 +32,16 @@ timing script's report of paths across the tiles' boundary. Earlier runs are lis
 - cluster: as the run made it, SIGNOFF FAIL, 26 checks pass; failed: electrical (84 pins over the
   slew limit at SS) and slack, whose pending row had nothing left to cover: setup and hold pass
   at every mode and corner (setup +14.4 ps at SS; -8.1 ps in the ninth pass). Open: levels. The
-  rxe_cluster:slack row is removed and an rxe_cluster:electrical row added after the run.
+  rxe_cluster:slack row is removed and an rxe_cluster:electrical row added after the run (commit
+  02cbc99); sign-off of the same databases then gives SIGNOFF OPEN: 28 checks pass (the figures
+  agree with `runs/signoff.csv`); open: electrical, levels.
 - own checks: ir, scan-sim, xprop, measure, model-check and gds-trace pass; `make flat` reports
   functional setup -18.7 ps at SS on the tiles' own paths, and -2.3 ps on the worst path across
   a tile's boundary (`scan_in[0]` to tile 0's chain head); hold passes.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF OPEN: 26 pass, open: slack; cluster SIGNOFF FAIL as run: 26 pass, failed: electrical, slack (a stale pending row), open: levels | signoff, tile-ninth-pass, cluster-twelfth-pass |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF OPEN: 26 pass, open: slack; cluster SIGNOFF FAIL as run: 26 pass, failed: electrical, slack (a stale pending row), open: levels; at 02cbc99 with the rows updated, SIGNOFF OPEN: 28 pass, open: electrical, levels | signoff, tile-ninth-pass, cluster-twelfth-pass |
 | core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile -20.6 ps at SS (4 of 10,957 endpoints, 45.3 ps in all; paths into registers of the port band that the tree clocks early), +91.6 ps at TT, +148.6 ps at FF; cluster +14.4 ps at SS, +170.2 ps at TT, +232.4 ps at FF | signoff, same runs |
 | hold | no negative slack | tile +29.9 ps at SS, +12.1 ps at FF; cluster +25.5 ps at SS, +19.0 ps at TT, +9.6 ps at FF | same |
 | scan shift clock | 5.000 ns in shift mode | tile +1,579.4 ps setup at SS; cluster +2,007.8 ps setup at SS, with `rst_n` held at 1; hold as in function | same |
@@ -96,7 +98,8 @@ What is open, each in `signoff/pending` with its best figure and cause:
   enables, all ending in the port band, whose ungated registers the tree clocks 24.9 ps before
   the gated ones on average (their gate stage is a buffer where the others have a clock gate);
   a held-open clock gate in that stage was tried and dropped, because the flow's timer stopped
-  launching paths from the registers behind it (sign-off read -230.2 ps on that trial);
+  launching paths from the registers behind it (sign-off read -230.2 ps on that trial); a second
+  buffer in that stage, tried after the run without an ECO, read -12.9 ps in sign-off;
 - the cluster's slew, 84 pins over the limit at SS, which the ECO repaired but could not keep
   (its route took tile 2's feed below zero); the global-route repair keeps no slew margin at the
   cluster;
