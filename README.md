@@ -85,8 +85,8 @@ second reading); the full-size RTL at both levels with its bench, reference mode
 mutants; the gate-level bench; the protocol models and the offset proof; both levels placed on
 designed floorplans with the planned clock trunks, routed to no router marker, with GDS and
 complete sign-off runs in both modes; at both levels equivalence, routing, drc, lvs, clocks,
-electrical checks, hold, IR drop at the workload's power and the gate-level bench pass in
-sign-off; the project's own checks, each seen to fail on a bad input; the hand-off
+hold, IR drop at the workload's power and the gate-level bench pass in sign-off, and so do the
+tile's electrical checks and the cluster's setup; the project's own checks, each seen to fail on a bad input; the hand-off
 (`make handoff`, last made from release 1.0), the grid plan (`doc/grid.rst`) and the integration
 notes (`doc/integration.rst`); CI, whose clean-clone run of `.ci/run` with an empty HOME is
 recorded in each closing note.
