@@ -82,6 +82,37 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# SHIFT MODE AT THE CLOCK GATES
+# The shift SDC holds scan_en at 1 at its port. From there the constant reaches the clock gates' SE
+# pins, and OpenSTA passes no rising edge through a gate whose enable is held at 1, which left every
+# register behind a gate without a clock. Here the constant is moved to the scan flops' own SE pins;
+# the gates' SE pins stay free, so each gate is timed as passing the clock, as it does with SE at 1.
+# Every SE pin that scan_en reaches belongs to a scan flop or a clock gate (the RTL uses scan_en
+# only as the gates' test enable, and scan insertion ties it to the flops' SE).
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set flop_enables {}
+  set gate_enables 0
+  foreach pin [get_pins -hierarchical */SE] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master]} {
+      incr gate_enables
+    } elseif {[string match SDF* $master]} {
+      lappend flop_enables $pin
+    } else {
+      error "SE pin [get_full_name $pin] of $master is neither a scan flop's nor a clock gate's"
+    }
+  }
+  if {![llength $flop_enables] || !$gate_enables} {
+    error "shift mode: found [llength $flop_enables] scan flop and $gate_enables clock gate SE pins"
+  }
+  set_case_analysis 1 $flop_enables
+  # scan_en stays at 1 through the whole shift (the shift SDC's case analysis, and the scan shift
+  # simulation drives it so), so no path starts at it in this mode, as with the port held constant
+  set_false_path -from [get_ports scan_en]
+  puts "shift mode: scan_en held at 1 on [llength $flop_enables] scan flops' SE pins, $gate_enables clock gates' SE pins left free"
+}
+
 # ANNOTATION
 # A driver without parasitics counts only if it has a load: the tree's dummy loads, unused SRAM
 # outputs and unloaded buffers are left unconnected by the router.
@@ -197,9 +228,8 @@ proc clock_latencies {pin} {
   return [dict map {corner times} $found {expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}}]
 }
 
-# The cluster's own registers and the tiles' registers apart, as the plan balances them. OpenSTA
-# passes no rising edge through a clock gate whose enable is held at 1, so in shift mode the
-# registers behind the gates have no clock and are counted apart.
+# The cluster's own registers and the tiles' registers apart, as the plan balances them. A register
+# that no clock reaches is counted apart, and makes the check fail below.
 set latencies {}
 set unclocked [dict create cluster 0 tiles 0]
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -274,3 +304,9 @@ set channel [open $summary w]
 puts $channel [join [concat $kept $lines] \n]
 close $channel
 puts [join $lines \n]
+
+# A register that no clock reaches is left untimed, so the check fails on one, after its summary
+set unclocked_total [tcl::mathop::+ {*}[dict values $unclocked]]
+if {$unclocked_total} {
+  error "mode $mode: $unclocked_total registers without a clock ([join [lmap {group count} $unclocked {string cat "$group $count"}] {, }]), counted in $summary"
+}

@@ -54,7 +54,7 @@ is 1.6d.
 | clock insertion | plan: under 250 ps at the top | tile mean 326.0 ps at SS; cluster registers' mean 549.5 ps at SS | signoff |
 | static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.495% VDD, 0.507% VSS; cluster 1.308% VDD (at store SRAM 1), 1.503% VSS (10.5 mV, at store SRAM 0) | signoff |
 | static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.619% VDD, 0.633% VSS; cluster 1.635% VDD, 1.878% VSS; both levels at the worst tile 1.063% (VDD, tile 3) and 1.097% (VSS, tile 2), on sign-off's workload power (tile 6.069 mW, cluster 180.8 mW), feed points and resistances (run again after the cluster's second sign-off) | `make ir` |
-| flat timing of the whole cluster | reported per mode and corner | functional: setup -16.2 ps at SS (TNS -32.1 ps), all on paths across a tile's boundary: `scan_in[0]` and `scan_in[3]` to chain heads (-16.2, -10.5 ps) and tile 2's `cv_ready_reg` to its feed (-5.4 ps); the tiles' own paths pass; hold +26.3 ps at SS, +11.8 ps at FF; shift: setup +1,965.7 ps, hold +38.9 ps at SS and +13.8 ps at FF, on the registers outside clock gates only (weaknesses below) | `make flat` |
+| flat timing of the whole cluster | reported per mode and corner | functional: setup -16.2 ps at SS (TNS -32.1 ps), all on paths across a tile's boundary: `scan_in[0]` and `scan_in[3]` to chain heads (-16.2, -10.5 ps) and tile 2's `cv_ready_reg` to its feed (-5.4 ps); the tiles' own paths pass; hold +26.3 ps at SS, +11.8 ps at FF; shift: setup +1,965.7 ps, hold +38.9 ps at SS and +13.8 ps at FF, on the registers outside clock gates only; the script now times every register in shift mode and fails on one without a clock (on the same run's databases: setup +1,965.7 ps, hold +26.3 ps at SS and +11.8 ps at FF, all 49,080 registers clocked) | `make flat` |
 | scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches | `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes: tile and cluster, RTL and final netlists | `make xprop` |
 | tile timing model against the routed tile | within 5 ps at loads up to 46 fF | passes: clock-to-output within 2.5 ps at SS, TT and FF at 46 fF; setup and hold at every input agree | `make model-check` |
@@ -124,10 +124,7 @@ R C). The input-branch hold repair has been seen to work on one database only; i
 to do in the ninth to eleventh passes. In synthesis, yosys's `opt_share` takes the driver from two of
 the tile control's kept nets (`ready_held`, `ready_tight`), which come out as tie-low copies with
 no loads: the function is unchanged, but those nets do not hold the structure that the RTL's
-comment describes (`runs/tenth_pass.rst`). Flat timing in shift mode times no register behind a
-clock gate (3,735 of the cluster's and 37,824 of the tiles'): with `scan_en` at 1 the gates' test
-enable is constant, and OpenSTA then disables their CLK to GCLK arcs, so the shift-mode flat figures
-cover the ungated registers only; sign-off's shift mode times every register (`runs/eleventh_pass.rst`).
+comment describes (`runs/tenth_pass.rst`).
 
 RTL freeze: the RTL was frozen at commit 1284a3f. Commit 13ba40d changed the cluster's port gates
 after the freeze, for the reset case of the second reading, commits 05cdfe6 and 763b543 the
