@@ -80,8 +80,10 @@ tile, and the tile's model is written for a 20 ps transition at that pin; run cl
 registers (record *Eighth pass*), run cluster-eleventh-pass (not handed off) a mean of
 537.2 ps at SS, 404.9 ps at TT and 328.7 ps at FF (record *Ninth pass*), and run
 cluster-twelfth-pass (not handed off) 544.1 ps at SS, 410.5 ps at TT and 333.4 ps at FF (record
-*Tenth pass*), and run cluster-thirteenth-pass (not handed off) 549.5 ps at SS, 415.8 ps at TT and
-338.6 ps at FF (record *Eleventh pass*).
+*Tenth pass*), run cluster-thirteenth-pass (not handed off) 549.5 ps at SS, 415.8 ps at TT and
+338.6 ps at FF (record *Eleventh pass*), and run cluster-fourteenth-pass (not handed off), whose
+ungated registers take two buffers in their gate stage, 556.1 ps at SS, 421.1 ps at TT and
+343.4 ps at FF (record *Twelfth pass*).
 
 The port budgets count from the mean clock arrival at the cluster's registers, so the chip's tree
 must clock the parser's and the result queue's registers at that same arrival. Sign-off gives

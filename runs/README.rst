@@ -516,3 +516,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers; 0 slew pins over in sign-off
      - -
      - eleventh_pass.rst
+   * - tile-eleventh-pass
+     - 4a23714, THREADS=10, new worktree, empty build, one invocation of ``make -j2 signoff``
+     - tile, 128
+     - GDS, views, complete sign-off run, own checks
+     - +2.0 (flow, extracted, and sign-off, func); -12.9 before the ECO's flavour swaps
+     - 0.0
+     - +2.4 (sign-off; flow -0.1)
+     - 0 (global route)
+     - 0 router markers after 10 iterations; ECO: 14 flavour swaps, no new route; sign-off: SIGNOFF PASS, 27 pass (every figure as in tile-tenth-pass: same inputs)
+     - 4,726.9 (sign-off; 31,075 cells, 957 hold cells)
+     - twelfth_pass.rst
+   * - cluster-fourteenth-pass
+     - 4a23714 as above, tile views of tile-eleventh-pass; gate_stage_depth 2 at the cluster
+     - cluster, 128
+     - GDS, complete sign-off run, own checks (``make flat`` again at 1af4d69)
+     - +11.9 (flow, extracted, and sign-off, func); +0.8 before the ECO's flavour swaps
+     - 0.0
+     - +7.9 (sign-off; flow -5.7)
+     - 0 (global route)
+     - 0 router markers after 5 iterations; ECO: 4 flavour swaps, no new route; sign-off: SIGNOFF PASS, 29 pass, routing, drc, lvs pass; 0 slew pins
+     - 5,456.2 (sign-off; 31,609 cells, 712 hold cells)
+     - twelfth_pass.rst
