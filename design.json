@@ -61,7 +61,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=nextlane",
-      "+test=random"
+      "+test=random",
+      "+test=reset +test_mode_release"
     ]
   },
   "spec": "doc/plan.rst",

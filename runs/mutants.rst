@@ -40,3 +40,27 @@ tile     flow register loaded every cycle                             ``ctx_flow
 The counter-4 difference is visible at the tile's own ``ctx_out`` port and would be caught by a
 check of the context words written back to the store; the bench does not read the store. That
 is a weakness of the bench, listed here rather than hidden.
+
+Test-mode release (session of 2026-12-27)
+-----------------------------------------
+
+The bench gains a run, ``+test=reset +test_mode_release``, for the cluster's first survivor
+above. It takes the power-up reset and its release with ``test_mode`` at 1, and checks the ports
+until ``s_axis_tready`` first rises: two edges sooner than in functional mode (edge 259 after
+release against 261), since the synchronizer releases on its second edge and test mode bypasses
+it (the specification's *Clocking and reset*). With ``test_mode`` at 1 the SRAM enables are held
+low, so the run carries no traffic and ends 10 edges after that check. The run is in the
+configurations of both levels.
+
+- With the survivor put into the RTL by hand (``test_mode ? rst_n : second_qn`` with the
+  condition at 0), ``signoff run signoff/rxe_cluster.toml --only bench`` fails on that run alone:
+  ``ERROR cycle 274: s_axis_tready low at edge 259 after release``. Without it the bench passes,
+  14 of 14 runs.
+- ``signoff run signoff/rxe_cluster.toml --only coverage,mutants,gatesim`` with the new run, on
+  the netlists of run cluster-fourteenth-pass: the cluster catches 30 of 30 over all modules
+  (29 before) and 18 of 20 in control logic, whose survivors are the feed's ``since_start``
+  reset value and the dispatcher's ``pick_evict`` as above; branch coverage 99.07% (98.84%
+  before), lines 99.79%; the gate-level bench passes, 22 of 22.
+- ``signoff run signoff/rxe_tile.toml --only coverage,mutants,gatesim`` with the new run, on the
+  netlists of run tile-eleventh-pass: 27 of 30 and 18 of 20 as before, with the same five
+  survivors; lines 100%, branches 99.12%; the gate-level bench passes, 22 of 22.

@@ -40,6 +40,9 @@ module rxe_cluster_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int POWER_UP_RESET = 16;
   localparam int FIRST_BEAT_EDGE = 261;  // counted from the first edge with rst_n high
+  // The synchronizer releases on its second edge; test mode bypasses it (the specification's
+  // Clocking and reset), so the logic leaves reset that many edges sooner
+  localparam int SYNC_EDGES = 2;
   localparam real DRIVE_FRACTION = 0.05;
 
   // DUT PORTS
@@ -56,6 +59,7 @@ module rxe_cluster_tb;
   logic m_rpt_ready = 1'b0;
   logic [47:0] m_rpt_data;
   logic [15:0] scan_out;
+  logic test_mode = 1'b0;
 
   rxe_cluster dut (
     .clk           (clk),
@@ -71,7 +75,7 @@ module rxe_cluster_tb;
     .m_rpt_ready   (m_rpt_ready),
     .m_rpt_data    (m_rpt_data),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
   );
@@ -108,6 +112,8 @@ module rxe_cluster_tb;
   bit segment_due;
   int reset_edges;
   int release_edges;
+  int first_beat_edge;
+  bit test_mode_release;
   bit beat_since_release;
   int first_edge_beats;
   int first_edge_reports;
@@ -312,11 +318,11 @@ module rxe_cluster_tb;
 
     // After release
     if (rst_n) begin
-      if (release_edges + 1 < FIRST_BEAT_EDGE && s_axis_tready) begin
+      if (release_edges + 1 < first_beat_edge && s_axis_tready) begin
         fail($sformatf("s_axis_tready high at edge %0d after release", release_edges + 1));
       end
-      if (release_edges + 1 == FIRST_BEAT_EDGE && !s_axis_tready) begin
-        fail($sformatf("s_axis_tready low at edge %0d after release", FIRST_BEAT_EDGE));
+      if (release_edges + 1 == first_beat_edge && !s_axis_tready) begin
+        fail($sformatf("s_axis_tready low at edge %0d after release", first_beat_edge));
       end
       if (!beat_since_release && m_rpt_valid) begin
         fail("report after release before any beat was taken");
@@ -562,6 +568,12 @@ module rxe_cluster_tb;
     segment_due = 1'b0;
     reset_edges = 0;
     release_edges = 0;
+    // +test_mode_release: the power-up reset is taken and released with test_mode at 1, the
+    // ports are checked until s_axis_tready first rises, and the run ends there. With test_mode
+    // at 1 the SRAM enables are held low, so no traffic is run.
+    test_mode_release = $test$plusargs("test_mode_release");
+    first_beat_edge = test_mode_release ? FIRST_BEAT_EDGE - SYNC_EDGES : FIRST_BEAT_EDGE;
+    test_mode = test_mode_release;
     beat_since_release = 1'b0;
     first_edge_beats = 0;
     first_edge_reports = 0;
@@ -591,6 +603,12 @@ module rxe_cluster_tb;
     $asserton;
     ports_watched = 1'b1;
 
+    if (test_mode_release) begin
+      while (release_edges < first_beat_edge + 10) begin
+        @(posedge clk);
+      end
+      finish_run();
+    end
     run_stimulus();
 
     // Drain
