@@ -538,3 +538,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers after 5 iterations; ECO: 4 flavour swaps, no new route; sign-off: SIGNOFF PASS, 29 pass, routing, drc, lvs pass; 0 slew pins
      - 5,456.2 (sign-off; 31,609 cells, 712 hold cells)
      - twelfth_pass.rst
+   * - tile-twelfth-pass
+     - a0c7551 (stage inputs as 4a23714), THREADS=10, new worktree, empty build, one invocation of ``make -j2 signoff`` (a release run)
+     - tile, 128
+     - GDS, views, complete sign-off run (recorded in its worktree only), own checks
+     - +2.0 (sign-off, func)
+     - 0.0
+     - +2.4 (sign-off)
+     - 0 (global route)
+     - SIGNOFF PASS, 27 pass; final netlist and views with tile-eleventh-pass's sha256
+     - 4,726.9 (sign-off)
+     - twelfth_pass.rst
+   * - cluster-fifteenth-pass
+     - a0c7551 as above, tile views of tile-twelfth-pass
+     - cluster, 128
+     - GDS, complete sign-off run (recorded in its worktree only), own checks
+     - +3.2 (sign-off, func); -3.2 routed, before the ECO's repair and new route
+     - 0.0
+     - +13.5 (sign-off)
+     - 0 (global route)
+     - 0 router markers; ECO accepted (repair and new route); sign-off: SIGNOFF FAIL, electrical (1 slew pin, ``wire14743/A`` 0.371 ns at SS); the tree stage's mirroring differed from cluster-fourteenth-pass by one cell
+     - 5,514.0 (sign-off; 31,863 cells)
+     - twelfth_pass.rst

@@ -147,8 +147,59 @@ was tied low (a scratch file outside the project), functional mode stopped with
 databases of cluster-thirteenth-pass the changed script read shift setup +1,965.7 ps and hold
 +26.3 ps at SS, +11.8 ps at FF, with every register clocked.
 
+The run repeated at a0c7551 (tile-twelfth-pass, cluster-fifteenth-pass)
+------------------------------------------------------------------------
+
+Commit a0c7551 (this record's first version) was checked out into another new worktree with an
+empty build folder, and ``make -j2 signoff THREADS=10`` ran once, as a release run. Its stage
+inputs are those of 4a23714: the commits between change the flat timing script, records,
+documents and ``signoff/pending``. It ran from 19:10 to 21:40, beside CI and the bench runs
+of ``runs/mutants.rst``, and make ended with an error on the cluster's sign-off.
+
+- Tile: the same tile. Its final netlist and its LEF and Liberty views have the sha256 of the
+  twelfth pass's, its SPEF differs only in its date line, and its sign-off reads SIGNOFF PASS,
+  27 passed, with every figure above.
+- Cluster: the placement database has the twelfth pass's sha256, and the tree stage's log
+  agrees with the twelfth pass's up to its detailed placement's mirroring, which mirrored 12,215
+  cells against 12,216 (``DPL-0020``). From there the databases differ. The global-route setup
+  repair started at -203.8 ps (-158.2 ps before) and ended at +12.6 ps on its estimate (+54.1
+  ps), and the hold repair ended at -2.1 ps at FF (-29.2 ps). The routed cluster read setup
+  -3.2 ps at SS and 1 slew violation on the extraction, no cell on the path had an R flavour to
+  swap, and the ECO's repair and new route of every net took setup to +3.2 ps with the slew
+  violation left; that database was accepted as better than the routed one.
+- Sign-off of the cluster: SIGNOFF FAIL, 28 passed; failed: electrical, one pin over the slew
+  limit at every corner in both modes (``wire14743/A``, 0.371 ns at SS against 0.32 ns, a
+  repair buffer's input). Setup +3.2 ps at SS (``u_tile2/cv_ready`` to tile 2's feed
+  ``slot_position[2]_reg``), hold +27.1 ps at SS and +13.5 ps at FF, port registers within
+  38.1 ps of the mean, mean clock 563.7 ps at SS; 31,863 placed cells, cell area 5,514.0 um2.
+
+::
+
+    FAIL  electrical   7 of 13 items passed, 201 s
+            fail slew/func/SS: 1 pins over; worst wire14743/A 0.3714 ns (at most 0.32)
+    SIGNOFF FAIL rxe_cluster (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its own checks passed: ir (cluster 1.636% / 1.878% at 1.25 times), scan-sim (16 chains, 0
+mismatches), xprop, model-check (2.5 ps), measure and gds-trace; flat timing read functional
+setup -19.4 ps at SS (``scan_in[0]`` to tile 0's ``ctx_out[33]_reg/SI``), hold +26.3 ps at SS
+and +12.6 ps at FF, and in shift mode, with the changed script, every register clocked.
+
+No release was made from it, and ``runs/signoff.csv`` keeps the twelfth pass's figures. The
+repeat shows that the flow is not repeatable at the cluster, and that the twelfth pass's margins
+there (+11.9 ps of setup, a worst slew of 0.304 ns against 0.32 ns) do not cover the spread
+between two runs of the same inputs.
+
 Weaknesses found in this session
 --------------------------------
+
+- The cluster's result is not repeatable from the same inputs and thread count: the tree
+  stage's mirroring step (``optimize_mirroring``, run after the tree's detailed placement)
+  mirrored one cell fewer in the repeat, and the global-route repair and everything after it
+  came out differently (above). The OpenROAD project has merged a change titled "dpl: make
+  optimize_mirroring deterministic" (June 2026); whether the OpenROAD build here (26Q2) holds it
+  was not checked. The tile came out the same in three runs (tile-tenth-pass, tile-eleventh-pass,
+  tile-twelfth-pass) and the cluster in the gate-stage trial and the twelfth pass, so the
+  variation is not in every run.
 
 - The flow's ECO and final timing lack the parasitics of the cluster's clock leaf nets that the
   tree builds behind the feeds' clock gates: their names take the gate's hierarchical name, with
@@ -170,6 +221,10 @@ Weaknesses found in this session
 
 Next
 ----
+
+- The cluster's repeatability: the tree stage without the mirroring step, or with one that
+  repeats, then margin at the cluster for the spread that remains (the slew repair's margin on
+  long nets, the setup margin at tile 2's feed).
 
 - The scan inputs' budgets between the levels (the cluster's functional-mode budget for
   ``scan_in``, or the tile's shift-mode hold budget that sets its hold cells there), judged in

@@ -14,15 +14,15 @@ north (grey logic in blue frames), the class-table SRAMs (orange) under each til
 the feed band, the store row of twelve SRAMs in six pairs along the south with the spine's logic
 between them, and the grid's M7 to M9 straps with the VDD (red) and VSS (blue) bumps.
 
-## Status: both levels SIGNOFF PASS
+## Status: both levels SIGNOFF PASS in one run; the cluster's result did not repeat
 
 The latest run is `make -j2 signoff THREADS=10` at commit 4a23714, once, in a new worktree whose
 build folder started empty: the tile (run tile-eleventh-pass), its views, the cluster on those
 views (run cluster-fourteenth-pass), sign-off on both levels in both modes and the own checks, in
 2 h 10 min with no restart. The record, `runs/twelfth_pass.rst`, says what ran; every figure below
 comes from that run unless its row names another. The commits after 4a23714 change the flat
-timing script's shift mode (1af4d69, run again on the same databases), records, documents and
-`signoff/pending`. Release 1.0 (git tag `release-1.0`, commit ac632e7, record
+timing script's shift mode (1af4d69, run again on the same databases), the bench (3f770f8, a
+test-mode run), records, documents and `signoff/pending`; no stage of the flow reads them. Release 1.0 (git tag `release-1.0`, commit ac632e7, record
 `runs/release_1_0.rst`) remains the last release. Earlier runs are listed in `runs/README.rst`.
 Sign-off's version is 1.6d.
 
@@ -33,6 +33,13 @@ Sign-off's version is 1.6d.
   reports functional setup -28.4 ps at SS on two scan paths from the cluster's `scan_in` ports to
   tile 0's chain heads, which the cluster's sign-off times through the tile's model and passes;
   every other path passes in flat timing, and hold passes.
+
+The run did not repeat. The same command at a0c7551, whose stage inputs are 4a23714's, ran again
+from an empty build as a release run (runs tile-twelfth-pass and cluster-fifteenth-pass): the tile
+came out the same (SIGNOFF PASS, the same netlist and views), but the cluster's tree stage
+mirrored one cell fewer, everything after it differed, and its sign-off ended SIGNOFF FAIL on one
+pin over the slew limit (0.371 ns against 0.32 ns; setup +3.2 ps at SS). No release was made
+from it; `runs/twelfth_pass.rst` gives both runs.
 
 What stays open against the plan and the flat figures is listed below and in `signoff/pending`.
 
@@ -55,7 +62,7 @@ What stays open against the plan and the flat figures is listed below and in `si
 | four-state reset simulation | no control output unknown after reset | passes: tile and cluster, RTL and final netlists | `make xprop` |
 | tile timing model against the routed tile | within 5 ps at loads up to 46 fF | passes: clock-to-output within 2.5 ps at SS, TT and FF at 46 fF; setup and hold at every input agree | `make model-check` |
 | stream throughput, peak workload | at least 6,250 bytes per 1,000 cycles | 7,017 | bench `workload` |
-| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels | signoff |
+| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels; with the test-mode run of 3f770f8 the cluster catches 30 of 30 mutants over all modules and 18 of 20 in control logic, the tile 27 of 30 and 18 of 20 (`signoff run --only coverage,mutants,gatesim`, `runs/mutants.rst`) | signoff |
 | gate-level bench | pass from random starts | tile passes; cluster passes | signoff |
 | tile size | nearest 27,000 placed instances | 31,075 placed standard cells, 957 of them hold cells (the specification's Size section gives where the cells go) | tile-eleventh-pass |
 | cluster's own cells | at most 28,000 (sign-off ceiling) | 23,811 synthesized, 31,609 placed, 712 of them hold cells | signoff, cluster-fourteenth-pass |
@@ -73,6 +80,8 @@ What changed in this run, judged in `runs/eleventh_pass.rst` and `runs/twelfth_p
   +12.6 to +7.9 ps.
 - The flat timing script times every register in shift mode and fails on a register without a
   clock (1af4d69), where it had timed only the registers outside clock gates.
+- After the run, the bench gained a run that releases the reset in test mode (3f770f8); it
+  catches the cluster's survivor in the reset synchronizer's bypass.
 
 What is closed: the specification, interfaces and review table (with the reset case of the
 second reading); the full-size RTL at both levels with its bench, reference model, coverage and
@@ -90,6 +99,9 @@ bound, which sign-off's own bound (50 ps) covers:
 - the top's clock insertion, 556.1 ps at SS against the plan's 250 ps, since the tile's own
   insertion (326.0 ps) and the trunk to its pin set the spine's;
 - the plan's 30 ps bound on the port registers' distance from the mean at the cluster (36.1 ps);
+- repeatability: the cluster's flow does not give the same layout from the same inputs (the tree
+  stage's mirroring step), and the repeat at a0c7551 failed sign-off on one slew pin, so the
+  cluster's margins do not cover the spread between runs;
 - flat functional setup: -28.4 ps on scan paths from the cluster's `scan_in` ports to tile 0's
   chain heads, where the cluster's budget for those ports (500 ps after its mean clock) and its
   wire to tile 0 meet the hold cells that the tile's repair put on its `scan_in` inputs; the
