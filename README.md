@@ -94,7 +94,7 @@ integration notes (`doc/integration.rst`); CI, whose clean-clone run of `.ci/run
 HOME is recorded in each closing note.
 
 What is open, each in `signoff/pending` with its best figure and cause, except the port-register
-bound, which sign-off's own bound (50 ps) covers:
+bound, which sign-off's own bound (50 ps) covers, and the repeatability, which the record gives:
 
 - the top's clock insertion, 556.1 ps at SS against the plan's 250 ps, since the tile's own
   insertion (326.0 ps) and the trunk to its pin set the spine's;
