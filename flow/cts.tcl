@@ -59,8 +59,10 @@ report_clock_skew -setup -corner SS > $build/reports/cts_skew.txt
 repair_timing -setup -setup_margin $setup_margin
 set hold_buffer_percent [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 20}]
 repair_hold $hold_margin $hold_buffer_percent
+# Without optimize_mirroring, which shortens the wires by under 1% but takes its cells in an order
+# that varies between runs: runs cluster-fourteenth-pass and cluster-fifteenth-pass, from the same
+# placement, differed in one clock buffer's orientation after it, and so in every later stage
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # REPORTS

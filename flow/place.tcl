@@ -77,8 +77,8 @@ foreach bterm [$block getBTerms] {
 repair_timing -setup
 
 # DETAILED PLACEMENT
+# Without optimize_mirroring, which takes its cells in an order that varies between runs
 detailed_placement
-optimize_mirroring
 foreach name $port_buffers {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {

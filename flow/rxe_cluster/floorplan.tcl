@@ -258,7 +258,12 @@ proc flops_of {cells} {
 }
 set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tdest* m_rpt_ready}]
 set stream_outputs [get_ports {s_axis_tready m_rpt_valid m_rpt_data*}]
-set port_registers [lsort -unique [concat \
+# Sorted by name: the handles' own order follows memory addresses, which differ between runs
+set port_registers [dict create]
+foreach inst [concat \
   [flops_of [get_fanout -from $stream_inputs -endpoints_only -only_cells -flat]] \
-  [flops_of [get_fanin -to $stream_outputs -startpoints_only -only_cells -flat]]]]
+  [flops_of [get_fanin -to $stream_outputs -startpoints_only -only_cells -flat]]] {
+  dict set port_registers [$inst getName] $inst
+}
+set port_registers [lmap name [lsort [dict keys $port_registers]] {dict get $port_registers $name}]
 add_region port_band [list [list $column_x0 $core_y0 $column_x1 [expr {$core_y0 + $port_band_height}]]] $port_registers
