@@ -52,11 +52,30 @@ proc items_centre {items} {
   return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
-# A buffer at (x, y) whose output net takes over the given load pins; returns the buffer
-proc tree_buffer {block name master x y loads} {
+# A gate's name made fit for its leaf buffers' names. The database holds flattened names, such as
+# g_tile\[7\].u_feed/g_slot\[1\].u_gate.u_cell, and a leaf buffer named clock_leaf_ followed by
+# such a name was read from the SPEF as an instance inside a hierarchy that does not exist: in runs
+# cluster-fourteenth-pass and cluster-fifteenth-pass the timing stages after routing found no
+# parasitics for those leaf nets. '/', '.' and '[' become '_'; ']' and the escapes go. A gate's
+# copy keeps the gate's own name with a suffix, which the SPEF reader takes whole.
+proc plain_name {name} {
+  string map {\\ {} [ _ ] {} . _ / _} $name
+}
+
+# A new instance and its output net, under names that nothing in the block holds yet
+proc new_inst {block master name} {
+  if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    error "clock tree: the name $name is taken"
+  }
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
+  return [list $inst $net]
+}
+
+# A buffer at (x, y) whose output net takes over the given load pins; returns the buffer
+proc tree_buffer {block name master x y loads} {
+  lassign [new_inst $block $master $name] inst net
   [$inst findITerm Y] connect $net
   foreach load $loads {
     $load disconnect
@@ -115,13 +134,10 @@ proc split_gates {block gates region_of} {
       expr {[llength [dict get $by_region $b]] - [llength [dict get $by_region $a]]}
     }} $by_region] [dict keys $by_region]]
     foreach region [lrange $regions 1 end] {
-      set name "[$gate getName]_band$region"
-      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      lassign [new_inst $block [$gate getMaster] "[$gate getName]_band$region"] copy gated
       foreach pin {CLK ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set gated [odb::dbNet_create $block ${name}_net]
-      $gated setSigType CLOCK
       [$copy findITerm GCLK] connect $gated
       set loads [dict get $by_region $region]
       foreach load $loads {
@@ -177,7 +193,7 @@ proc build_region {block region gates ungated leaf_master leaf_size diameter gat
     set groups [cluster_items [pin_items [net_loads $gated_net]] $leaf_size $diameter]
     set index 0
     foreach group $groups {
-      set leaf [tree_buffer $block "clock_leaf_[$gate getName]_$index" $leaf_master {*}[items_centre $group] \
+      set leaf [tree_buffer $block "clock_leaf_[plain_name [$gate getName]]_$index" $leaf_master {*}[items_centre $group] \
         [lmap item $group {lindex $item 0}]]
       [$leaf findITerm A] connect $gated_net
       incr index

@@ -21,9 +21,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set_dont_use [lsearch -all -inline -not $dont_use SDF*]
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_route.spef
-}
+
+read_extraction $build/6_route.spef
 
 # Timing and electrical figures of each corner, as summary lines; returns the electrical violations
 proc eco_summary {file label} {
@@ -58,7 +57,7 @@ proc eco_summary {file label} {
 }
 
 set summary [open $reports/eco_summary.txt w]
-eco_summary $summary routed
+set routed_violations [eco_summary $summary routed]
 set routed_setup [sta::worst_slack -max -corner SS]
 set routed_hold [expr {min([sta::worst_slack -min -corner SS], [sta::worst_slack -min -corner FF])}]
 report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $reports/eco_setup_before.txt
@@ -118,6 +117,7 @@ if {$swapped > 0 && $swapped_setup > $routed_setup && $swapped_hold >= min(0.0, 
   set kept_db $build/6_swap.odb
   set routed_setup $swapped_setup
   set routed_hold $swapped_hold
+  set routed_violations $violations
   if {$swapped_setup >= 0.0 && $violations == 0} {
     file copy -force $build/6_swap.odb $build/6_eco.odb
     puts $summary "eco accepted: flavour swaps only, the routed wires kept"
@@ -166,14 +166,79 @@ foreach net [$block getNets] {
 # are made the source, and the extracted parasitics are read again over them: unchanged nets keep
 # their extracted values, and nets that a repair changes are estimated from placement.
 estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_route.spef
-}
+read_extraction $build/6_route.spef
 
 # Slew, capacitance and fanout first, so that setup repair starts from legal slews. A level may set
 # eco_slew_margin (percent) for nets that the detailed route makes longer than their estimate, and
 # eco_setup_margin (ps) for the estimate's error against the extraction after that route.
-repair_design_scan_free [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+set eco_slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+repair_design_scan_free $eco_slew_margin
+
+# The repair finds a violation on the extracted wires but sizes the driver and places its buffers
+# on the Steiner tree of the placement, so a net whose route is far longer than that tree keeps
+# its slew. In run cluster-fifteenth-pass wire18587 (BUFx24, the largest buffer) drove 216 um of
+# routed wire, 6.5 kOhm and 43 fF, to pins that span 81 um by 26 um. Its load wire14743/A read
+# 352 ps at SS against 320 ps, and the repair left it. Each pin still over the repair's target
+# (the limit less eco_slew_margin) at either corner gets a buffer halfway between its net's driver
+# and the net's pins over the target, which then drives only those pins.
+proc repair_remaining_slews {margin cell} {
+  set buffer_cell [lindex [get_lib_cells */$cell] 0]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach corner {SS FF} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -corner $corner -max_count 1000 -no_line_splits
+    set report [sta::redirect_string_end]
+    # Worst first
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((MET|VIOLATED)\)$} $line -> name limit slew]} {
+        continue
+      }
+      if {$slew <= $limit * (1.0 - $margin / 100.0)} {
+        break
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] == 0} {
+        puts "slew repair: $name [format %.1f $slew] ps at $corner, not a cell pin"
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[get_property $pin direction] eq "output"} {
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+      } else {
+        set loads $pin
+      }
+      foreach load $loads {
+        dict set nets [get_full_name $net] [get_full_name $load] $load
+      }
+      puts "slew repair: $name [format %.1f $slew] ps at $corner on [get_full_name $net]"
+    }
+  }
+  set inserted 0
+  dict for {net_name loads} $nets {
+    set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "slew repair: $net_name has no cell driver"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    dict for {name load} $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set load_x [expr {$load_x + $x / double([dict size $loads])}]
+      set load_y [expr {$load_y + $y / double([dict size $loads])}]
+    }
+    set location [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [dict values $loads] -location $location \
+      -buffer_name eco_slew -net_name eco_slew_net
+    puts "slew repair: $cell at ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) before [dict keys $loads]"
+    incr inserted
+  }
+  return $inserted
+}
+# A BUFx12f, the size of the repair's own long-wire buffers, adds about 2 fF to the driver's net
+set slew_buffers [repair_remaining_slews $eco_slew_margin BUFx12f_ASAP7_75t_R]
 
 # Buffer removal is skipped: on this database it crashed in the resizer (estimateSlewsAfterBufferRemoval)
 # The kit's hold cells may be resized here: hold repair after the tree put an HB4xp67 of 142 ps at SS
@@ -208,6 +273,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+puts $summary "slew buffers $slew_buffers"
 puts $summary "new cells $added"
 puts $summary "resized cells $resized"
 
@@ -258,10 +324,8 @@ write_db $build/6_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_eco.spef
-}
-eco_summary $summary repaired
+read_extraction $build/6_eco.spef
+set repaired_violations [eco_summary $summary repaired]
 report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $reports/eco_setup_after.txt
 report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded > $reports/eco_hold_after.txt
 set channel [open $reports/eco_drc.rpt]
@@ -273,16 +337,23 @@ puts $summary "router markers $markers"
 # The repaired database stands only if the router left no marker, setup at SS gained and hold is
 # no worse than zero or than the routed database's. Otherwise the routed database is the stage's
 # result: in a trial run the ECO's detailed route took the tile from -84.3 to -212.4 ps at SS.
+# Its extraction must also read no slew, capacitance or fanout violation, or fewer than the
+# routed database's: run cluster-fifteenth-pass accepted an ECO for its setup gain with a slew pin
+# over the limit, on which its sign-off failed. An ECO that removed such violations stands without
+# a setup gain as long as setup is met.
 set repaired_setup [sta::worst_slack -max -corner SS]
 set repaired_hold [expr {min([sta::worst_slack -min -corner SS], [sta::worst_slack -min -corner FF])}]
-if {$markers == 0 && $repaired_setup > $routed_setup && $repaired_hold >= min(0.0, $routed_hold)} {
+set electrical_kept [expr {$repaired_violations == 0 || $repaired_violations < $routed_violations}]
+set setup_kept [expr {$repaired_setup > $routed_setup ||
+                      ($repaired_violations < $routed_violations && $repaired_setup >= 0.0)}]
+if {$markers == 0 && $setup_kept && $electrical_kept && $repaired_hold >= min(0.0, $routed_hold)} {
   puts $summary "eco accepted"
 } else {
   file copy -force $kept_db $build/6_eco.odb
   file mtime $build/6_eco.odb [clock seconds]
   file delete $build/6_eco.spef
-  puts $summary [format "eco rejected, [file tail $kept_db] kept: setup WNS SS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, %d markers" \
-    $routed_setup $repaired_setup $routed_hold $repaired_hold $markers]
+  puts $summary [format "eco rejected, [file tail $kept_db] kept: setup WNS SS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, electrical violations %d to %d, %d markers" \
+    $routed_setup $repaired_setup $routed_hold $repaired_hold $routed_violations $repaired_violations $markers]
 }
 puts $summary "run time [expr {([clock seconds] - $start) / 60}] min"
 close $summary

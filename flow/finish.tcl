@@ -17,9 +17,7 @@ write_verilog $build/7_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/7_final.spef
-}
+read_extraction $build/7_final.spef
 
 # REPORTS
 report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $reports/final_setup.txt

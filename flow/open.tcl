@@ -123,3 +123,40 @@ proc repair_design_scan_free {{margin 0}} {
   repair_design {*}[wire_length_option] -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 $scan_controls
 }
+
+# PARASITICS
+# Reads an extraction for both corners and stops on any routed net that it left without
+# parasitics. OpenSTA only warns on a SPEF name that it can't find (STA-1648, STA-1650), and the
+# clock leaf nets whose names hold a '/' kept no parasitics in run cluster-fifteenth-pass. The
+# drivers that the annotation report lists cover both warnings: a net not found leaves its driver
+# unannotated, an instance not found leaves a load of its net.
+proc read_extraction {spef} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set missing {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set port [get_ports -quiet $name]
+    if {[llength $pin] == 1} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } elseif {[llength $port] == 1} {
+      set net [[sta::sta_to_db_port $port] getNet]
+    } else {
+      lappend missing $name
+      continue
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] routed nets without parasitics from $spef, among them [lrange $missing 0 4]"
+  }
+}
