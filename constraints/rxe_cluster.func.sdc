@@ -45,6 +45,14 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# SCAN INPUTS IN FUNCTIONAL MODE
+# Each scan_in port reaches only the SI pin of its chain's first flop, through wire and hold buffers
+# (scan insertion connects nothing else to it). A scan flop (SDFHx*, SDFLx*) loads SI only while its
+# SE pin is 1, and this mode holds scan_en at 0, which every scan flop's SE pin follows, so no value
+# at scan_in reaches a register here. The kit's scan flops carry an SI setup check without that
+# condition, which would time these paths: their setup is cut, their hold check stays.
+set_false_path -setup -from [get_ports scan_in*]
+
 # RESET
 # rst_n is asserted without a clock and released through the synchronizer, so its paths keep a
 # bound of one period and no hold check

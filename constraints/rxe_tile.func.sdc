@@ -28,3 +28,11 @@ set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# SCAN INPUTS IN FUNCTIONAL MODE
+# Each scan_in port reaches only the SI pin of its chain's first flop, through wire and hold buffers
+# (scan insertion connects nothing else to it). A scan flop (SDFHx*, SDFLx*) loads SI only while its
+# SE pin is 1, and this mode holds scan_en at 0, which every scan flop's SE pin follows, so no value
+# at scan_in reaches a register here. The kit's scan flops carry an SI setup check without that
+# condition, which would time these paths: their setup is cut, their hold check stays.
+set_false_path -setup -from [get_ports scan_in*]
