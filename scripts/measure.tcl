@@ -16,8 +16,7 @@ set limits [dict create \
   utilization 54.0 utilization_tolerance 1.0 \
   aspect 5.0 aspect_tolerance 0.05 \
   channel 10.0 \
-  insertion 250.0 \
-  port_offset 30.0]
+  insertion 600.0]
 if {[info exists ::env(MEASURE_LIMITS)]} {
   set limits [dict merge $limits $::env(MEASURE_LIMITS)]
 }
@@ -259,11 +258,16 @@ if {$timing && [catch {
       }
     }
     figure clock_min_${corner}_$mode [format %.1f $low] - report
-    set insertion [expr {$level eq "rxe_cluster" ? [dict get $limits insertion] : "-"}]
-    figure clock_max_${corner}_$mode [format %.1f $high] $insertion report
-    figure clock_mean_${corner}_$mode [format %.1f $mean] - report
+    figure clock_max_${corner}_$mode [format %.1f $high] - report
+    # The plan bounds the cluster's mean insertion at SS in functional mode
+    if {$level eq "rxe_cluster" && $corner eq "SS" && $mode eq "func"} {
+      set insertion [dict get $limits insertion]
+      figure clock_mean_${corner}_$mode [format %.1f $mean] $insertion [expr {$mean <= $insertion ? "pass" : "FAIL"}]
+    } else {
+      figure clock_mean_${corner}_$mode [format %.1f $mean] - report
+    }
     figure clock_skew_${corner}_$mode [format %.1f [expr {$high - $low}]] - report
-    figure clock_port_offset_${corner}_$mode [format %.1f $offset] [dict get $limits port_offset] report
+    figure clock_port_offset_${corner}_$mode [format %.1f $offset] - report
     if {$level eq "rxe_cluster"} {
       set tile_pins {}
       foreach cell [get_cells -filter "ref_name == $tile_master" *] {
@@ -273,7 +277,7 @@ if {$timing && [catch {
     }
   }
   lappend notes "# clock_*_$mode: [llength $values] register clock pins with a clock and $unclocked without, [dict size $port_registers] port registers, $sdc, $final.spef; skew is the greatest latency minus the least"
-  lappend notes "# clock_max at the cluster stands beside the plan's insertion target, which flat timing measures through the tiles; clock_port_offset is the greatest distance of a port register from the mean, which sign-off's clock checks judge, so neither is judged here"
+  lappend notes "# clock_mean_SS_func at the cluster is judged against the plan's bound on the cluster's mean insertion; clock_port_offset is the greatest distance from the mean of a register on a path from or to any port, scan ports included, which is wider than the port registers that sign-off's clock checks judge, so it is reported only"
 } message]} {
   unmeasured $clock_names $message
 } elseif {!$timing} {

@@ -53,6 +53,10 @@ mkdir -p $cases/clock_latency
 ln -sf $(realpath $tile.odb) $cases/clock_latency/final.odb
 expect_failure clock_latency rxe_tile clock_mean_SS_func MEASURE_FINAL=$cases/clock_latency/final
 
+# CLUSTER INSERTION
+# The final cluster against a bound below its mean insertion at SS
+expect_failure cluster_insertion rxe_cluster clock_mean_SS_func MEASURE_FINAL=$cluster MEASURE_LIMITS="insertion 500.0"
+
 # CLOCK SLEW
 # A copy of the constraints whose tile SDC limits the clock slew to 20 ps
 mkdir -p $cases/clock_slew
