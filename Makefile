@@ -123,7 +123,7 @@ placed-views:
 # TIMING MODEL CHECK
 # Each corner's model of the tile timed as one instance against the routed tile, one corner a session;
 # make fails if any corner does
-.PHONY: model-check model-check-cases
+.PHONY: model-check model-check-cases flat-cases
 model-check:
 	status=0; \
 	for corner in SS TT FF; do \
@@ -190,10 +190,16 @@ images: place
 	openroad -python -no_splash -exit flow/images.py
 
 # FLAT TIMING AND OWN MEASUREMENTS
-# Flat timing of both levels' final netlists and SPEFs, one mode a session
+# Flat timing of both levels' final netlists and SPEFs, one mode a session; both modes run before either's failure counts
 flat:
-	MODE=func sta -no_init -no_splash -exit scripts/flat_timing.tcl
-	MODE=shift sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	MODE=func sta -no_init -no_splash -exit scripts/flat_timing.tcl; func=$$?; \
+	MODE=shift sta -no_init -no_splash -exit scripts/flat_timing.tcl; shift=$$?; \
+	test $$func -eq 0 -a $$shift -eq 0
+
+# The boundary comparison seen to fail on sign-off figures with one slack changed and with an
+# unreadable file, and to pass on figures made equal to the last flat run's
+flat-cases:
+	tests/cases/flat/run.sh
 
 # Figures that sign-off does not measure, each level and mode
 measure:

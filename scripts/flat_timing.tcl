@@ -13,7 +13,8 @@ source flow/rxe_tile/config.tcl
 set flavours $vt_flavours
 source flow/rxe_cluster/config.tcl
 set flavours [lsort -unique [concat $flavours $vt_flavours]]
-set sdc constraints/rxe_cluster.$mode.sdc
+set constraints [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints"}]
+set sdc $constraints/rxe_cluster.$mode.sdc
 foreach path [list $tile_final.v $tile_final.spef $cluster_final.v $cluster_final.spef $sdc] {
   if {![file readable $path]} {
     error "cannot read $path"
@@ -113,6 +114,28 @@ if {$mode eq "shift"} {
   puts "shift mode: scan_en held at 1 on [llength $flop_enables] scan flops' SE pins, $gate_enables clock gates' SE pins left free"
 }
 
+# SCAN INPUTS IN FUNCTIONAL MODE
+# The functional SDC cuts setup from the scan_in ports on the proof that each reaches only SI pins
+# of scan flops whose SE pins the mode holds at 0. Both halves are read here on the flat netlist,
+# and a scan_in that reaches any other pin, or a flop whose SE is not held at 0, fails the run.
+set scan_heads 0
+set scan_faults {}
+if {$mode eq "func"} {
+  foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set enable [get_pins -quiet [get_full_name $cell]/SE]
+    if {![string match SDF* $master] || ![string match */SI $name] || [llength $enable] != 1 ||
+        [sta::pin_sim_logic_value $enable] ne "0"} {
+      lappend scan_faults $name
+    } else {
+      incr scan_heads
+    }
+  }
+  puts "func mode: scan_in reaches $scan_heads scan flops' SI pins with SE held at 0 and [llength $scan_faults] other pins"
+}
+
 # ANNOTATION
 # A driver without parasitics counts only if it has a load: the tree's dummy loads, unused SRAM
 # outputs and unloaded buffers are left unconnected by the router.
@@ -208,6 +231,290 @@ foreach corner {SS FF} {
     error "$out/${mode}_$corner.txt lacks its setup or hold paths"
   }
 }
+
+# BOUNDARY PATHS AGAINST SIGN-OFF
+# Sign-off times each tile through its Liberty model, so a path into a tile ends at the model's pin
+# and a path out of a tile starts at one. Its slack file has a line per endpoint and check: "slack",
+# max or min, the check, a flag, the worst slack in ns, the endpoint and that path's startpoint (a
+# register's output pin or a port), and it closes with "end". Setup is compared at SS and hold at
+# FF, on the twenty worst paths each way from each side; a difference is sign-off's slack less
+# the flat slack of the same path.
+set boundary_start [clock milliseconds]
+set signoff_timing [expr {[info exists ::env(SIGNOFF_TIMING)] ? $::env(SIGNOFF_TIMING) : "build/signoff/rxe_cluster/timing"}]
+set boundary_limit 5.0
+set boundary_problems {}
+set boundary_rows {}
+
+# The tile pins that a flat path crosses, in order, each as {in PIN} or {out PIN}. A wire between
+# two pins whose local nets differ runs through the hierarchy, and where one of the nets lies in
+# a tile, the tile pin has that net's name.
+proc tile_crossings {path_end tiles} {
+  set pins [lreverse [[$path_end path] pins]]
+  set names [lmap pin $pins {get_full_name $pin}]
+  set first [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
+  if {$first < 0} {
+    error "cannot find the startpoint on the path to [get_full_name [get_property $path_end endpoint]]"
+  }
+  set crossings {}
+  foreach driver [lrange $pins $first end-1] load [lrange $pins $first+1 end] {
+    # A cell's own arc
+    if {[get_property $driver direction] eq "input" && [get_property $load direction] eq "output"} {
+      continue
+    }
+    set nets {}
+    foreach pin [list $driver $load] {
+      if {[catch {get_full_name [get_nets -of_objects $pin]} net]} {
+        set net [get_full_name $pin]
+      }
+      lappend nets $net
+    }
+    if {[lindex $nets 0] eq [lindex $nets 1]} {
+      continue
+    }
+    foreach net $nets direction {out in} {
+      if {[lsearch -exact $tiles [lindex [split $net /] 0]] < 0} {
+        continue
+      }
+      set tile_pin [get_pins -quiet $net]
+      if {$tile_pin eq "" || ![get_property $tile_pin is_hierarchical]} {
+        error "net $net on the path to [get_full_name [get_property $path_end endpoint]] is not at a tile pin"
+      }
+      lappend crossings [list $direction $net]
+    }
+  }
+  return $crossings
+}
+
+foreach {corner side check} {SS max setup FF min hold} {
+  # SIGN-OFF'S SLACKS
+  set tsv $signoff_timing/$mode/$corner/sta.tsv
+  if {![file readable $tsv]} {
+    lappend boundary_problems "cannot read $tsv"
+    continue
+  }
+  set channel [open $tsv]
+  set tsv_lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {[lindex $tsv_lines end] ne "end"} {
+    lappend boundary_problems "$tsv does not close with its end line"
+  }
+  set slacks {}
+  set listed_worst ""
+  set number 0
+  foreach line $tsv_lines {
+    incr number
+    set fields [split $line \t]
+    lassign $fields kind line_side line_check flag slack endpoint startpoint
+    if {$kind eq "worst" && $line_side eq $side} {
+      set listed_worst [lindex $fields 2]
+    }
+    if {$kind ne "slack"} {
+      continue
+    }
+    if {[llength $fields] != 7 || $line_side ni {max min} || ![string is double -strict $slack] || $endpoint eq "" || $startpoint eq ""} {
+      lappend boundary_problems "cannot read line $number of $tsv"
+      continue
+    }
+    if {$line_side eq $side && (![dict exists $slacks $endpoint] || 1000.0 * $slack < [lindex [dict get $slacks $endpoint] 0])} {
+      dict set slacks $endpoint [list [expr {1000.0 * $slack}] $startpoint $line_check]
+    }
+  }
+  if {![dict size $slacks]} {
+    lappend boundary_problems "$tsv has no $side slack lines"
+    continue
+  }
+  # The file's own worst line guards against a section cut short
+  set ranked [lsort -real -index 1 [lmap {endpoint entry} $slacks {list $endpoint {*}$entry}]]
+  if {![string is double -strict $listed_worst] || abs(1000.0 * $listed_worst - [lindex $ranked 0 1]) > 0.001} {
+    lappend boundary_problems "$tsv: the worst $side slack listed ($listed_worst ns) is not that of its slack lines ([lindex $ranked 0 1] ps)"
+  }
+
+  # SIGN-OFF'S WORST PATHS, TIMED FLAT
+  # A path from a tile pin is taken through that pin's driver inside the tile, because OpenSTA
+  # finds no path through two hierarchical pins that one wire joins (a chain's return to its own tile).
+  set chosen {in {} out {}}
+  foreach item $ranked {
+    lassign $item endpoint signoff_slack startpoint line_check
+    set into [expr {[lsearch -exact $tiles [lindex [split $endpoint /] 0]] >= 0}]
+    set out_of [expr {[lsearch -exact $tiles [lindex [split $startpoint /] 0]] >= 0}]
+    if {$into && [llength [dict get $chosen in]] < 20} {
+      dict lappend chosen in $item
+    }
+    if {$out_of && [llength [dict get $chosen out]] < 20} {
+      dict lappend chosen out $item
+    }
+  }
+  foreach direction {in out} {
+    foreach item [dict get $chosen $direction] {
+      lassign $item endpoint signoff_slack startpoint line_check
+      set arguments [list -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1]
+      if {[get_ports -quiet $startpoint] ne ""} {
+        lappend arguments -from [get_ports $startpoint]
+      } elseif {[lsearch -exact $tiles [lindex [split $startpoint /] 0]] >= 0} {
+        set net [get_nets -quiet $startpoint]
+        lappend arguments -through [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+      } else {
+        lappend arguments -through [get_pins -quiet $startpoint]
+      }
+      if {[get_ports -quiet $endpoint] ne ""} {
+        lappend arguments -to [get_ports $endpoint]
+      } elseif {[lsearch -exact $tiles [lindex [split $endpoint /] 0]] >= 0} {
+        lappend arguments -through [get_pins -quiet $endpoint]
+      } else {
+        lappend arguments -to [get_pins -quiet $endpoint]
+      }
+      if {[lsearch -exact $arguments {}] >= 0} {
+        lappend boundary_problems "$corner $check: cannot find $startpoint or $endpoint in the flat netlist"
+        continue
+      }
+      set flat {}
+      foreach path_end [find_timing_paths {*}$arguments] {
+        lappend flat [list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+      }
+      if {![llength $flat]} {
+        lappend boundary_problems "$corner $check: no flat path from $startpoint to $endpoint"
+        continue
+      }
+      lassign [lindex [lsort -real -index 0 $flat] 0] flat_slack flat_start flat_end
+      if {$direction eq "in"} {
+        set row [list $startpoint $endpoint $flat_end]
+      } else {
+        set row [list $flat_start $startpoint $endpoint]
+      }
+      lappend boundary_rows [list signoff $direction $line_check $corner {*}$row $signoff_slack $flat_slack [expr {$signoff_slack - $flat_slack}] ""]
+    }
+  }
+
+  # FLAT WORST PATHS, LOOKED UP IN SIGN-OFF
+  # Sign-off's file keeps only the worst startpoint of each endpoint. Where that is another
+  # startpoint, the path's own sign-off slack is not known but is at least the listed one, so
+  # the difference is at least the listed slack less the flat one.
+  foreach direction {in out} pin_direction {input output} {
+    set tile_pins [get_pins -of_objects [get_cells $tiles] -filter "direction == $pin_direction"]
+    set found {}
+    foreach path_end [find_timing_paths -path_delay $side -corner $corner -through $tile_pins -group_path_count 200 -endpoint_path_count 1] {
+      lappend found [list [get_property $path_end slack] $path_end]
+    }
+    set seen {}
+    foreach item [lsort -real -index 0 $found] {
+      if {[dict size $seen] == 20} {
+        break
+      }
+      lassign $item flat_slack path_end
+      set flat_start [get_full_name [get_property $path_end startpoint]]
+      set flat_end [get_full_name [get_property $path_end endpoint]]
+      if {[catch {tile_crossings $path_end $tiles} crossings]} {
+        lappend boundary_problems "$corner $check: $crossings"
+        continue
+      }
+      # Sign-off's view of the path: into a tile up to the last tile pin entered, out of one from the first left
+      set signoff_start $flat_start
+      set signoff_end $flat_end
+      set tile_pin ""
+      if {$direction eq "in"} {
+        foreach crossing $crossings {
+          lassign $crossing way pin
+          if {$way eq "in"} {
+            set tile_pin $pin
+          } elseif {$tile_pin eq ""} {
+            set signoff_start $pin
+          }
+        }
+        set signoff_end $tile_pin
+      } else {
+        foreach crossing [lreverse $crossings] {
+          lassign $crossing way pin
+          if {$way eq "out"} {
+            set tile_pin $pin
+          } elseif {$tile_pin eq ""} {
+            set signoff_end $pin
+          }
+        }
+        set signoff_start $tile_pin
+      }
+      if {$tile_pin eq ""} {
+        lappend boundary_problems "$corner $check: no tile pin found on the flat path $flat_start to $flat_end"
+        continue
+      }
+      if {[dict exists $seen "$signoff_start $signoff_end"]} {
+        continue
+      }
+      dict set seen "$signoff_start $signoff_end" 1
+      set row [expr {$direction eq "in" ? [list $signoff_start $tile_pin $flat_end] : [list $flat_start $tile_pin $signoff_end]}]
+      if {![dict exists $slacks $signoff_end]} {
+        lappend boundary_problems "$corner $check: sign-off has no $side slack at $signoff_end"
+        lappend boundary_rows [list flat $direction $check $corner {*}$row "" $flat_slack "" "not in sign-off's file"]
+        continue
+      }
+      lassign [dict get $slacks $signoff_end] signoff_slack listed_start line_check
+      if {$listed_start eq $signoff_start} {
+        lappend boundary_rows [list flat $direction $line_check $corner {*}$row $signoff_slack $flat_slack [expr {$signoff_slack - $flat_slack}] ""]
+      } else {
+        lappend boundary_rows [list flat $direction $line_check $corner {*}$row $signoff_slack $flat_slack [expr {$signoff_slack - $flat_slack}] "at least; sign-off lists $listed_start"]
+      }
+    }
+  }
+}
+
+# TABLE
+# A difference counts over the limit either way; a lower bound only when above it
+set over {}
+set table $out/boundary_$mode.txt
+set file [open $table w]
+puts $file [join {list direction check corner startpoint {tile pin} endpoint {sign-off ps} {flat ps} {difference ps} note} \t]
+foreach row $boundary_rows {
+  lassign $row list direction line_check corner startpoint tile_pin endpoint signoff_slack flat_slack difference note
+  set figures [lmap value [list $signoff_slack $flat_slack $difference] {expr {$value eq "" ? "-" : [format %.1f $value]}}]
+  puts $file [join [list $list $direction $line_check $corner $startpoint $tile_pin $endpoint {*}$figures $note] \t]
+  if {$difference ne "" && ($difference > $boundary_limit || ($note eq "" && $difference < -$boundary_limit))} {
+    lappend over $row
+  }
+}
+foreach problem $boundary_problems {
+  puts $file "problem\t$problem"
+}
+close $file
+
+# Largest difference each way and check, over both lists, from the paths compared one to one
+foreach {corner check} {SS setup FF hold} {
+  foreach direction {in out} {
+    set compared 0
+    set bounded 0
+    set largest ""
+    foreach row $boundary_rows {
+      lassign $row list row_direction line_check row_corner startpoint tile_pin endpoint signoff_slack flat_slack difference note
+      if {$row_direction ne $direction || $row_corner ne $corner} {
+        continue
+      }
+      if {$note ne ""} {
+        incr bounded
+        continue
+      }
+      incr compared
+      if {$largest eq "" || abs($difference) > abs([lindex $largest 9])} {
+        set largest $row
+      }
+    }
+    set over_count 0
+    foreach row $over {
+      if {[lindex $row 1] eq $direction && [lindex $row 3] eq $corner} {
+        incr over_count
+      }
+    }
+    set counts "$compared paths compared, $bounded bounded only, $over_count over $boundary_limit ps"
+    if {$largest eq ""} {
+      lappend lines [format "%-6s %-3s boundary    %-3s %-5s no path compared; %s" $mode $corner $direction $check $counts]
+      continue
+    }
+    lassign $largest list row_direction line_check row_corner startpoint tile_pin endpoint signoff_slack flat_slack difference
+    lappend lines [format "%-6s %-3s boundary    %-3s %-5s largest difference %+6.1f (sign-off %+.1f, flat %+.1f) %s to %s to %s; %s" \
+      $mode $corner $direction $check $difference $signoff_slack $flat_slack $startpoint $tile_pin $endpoint $counts]
+  }
+}
+foreach problem $boundary_problems {
+  lappend lines [format "%-6s     boundary    %s" $mode $problem]
+}
+lappend lines [format "%-6s     boundary    %d paths in %s, run time %.0f s" $mode [llength $boundary_rows] $table [expr {([clock milliseconds] - $boundary_start) / 1000.0}]]
 
 # CLOCK ARRIVAL
 # Latency of the rising edge at each register clock pin, midway between its early and late
@@ -305,8 +612,18 @@ puts $channel [join [concat $kept $lines] \n]
 close $channel
 puts [join $lines \n]
 
+# The scan inputs' proof fails after the summary
+if {$mode eq "func" && ([llength $scan_faults] || !$scan_heads)} {
+  error "mode func: scan_in reaches [llength $scan_faults] pins that are not the SI pin of a scan flop with SE held at 0, among them [lrange $scan_faults 0 4]; the functional SDC's false path from scan_in does not hold"
+}
+
 # A register that no clock reaches is left untimed, so the check fails on one, after its summary
 set unclocked_total [tcl::mathop::+ {*}[dict values $unclocked]]
 if {$unclocked_total} {
   error "mode $mode: $unclocked_total registers without a clock ([join [lmap {group count} $unclocked {string cat "$group $count"}] {, }]), counted in $summary"
+}
+
+# Boundary paths fail after the summary too
+if {[llength $over] || [llength $boundary_problems]} {
+  error "mode $mode: [llength $over] boundary paths differ from sign-off by more than $boundary_limit ps and [llength $boundary_problems] could not be compared, listed in $table"
 }
