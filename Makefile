@@ -99,18 +99,22 @@ gds: final
 
 # VIEWS
 # Abstract and timing models of the final block, one corner a session, which the level above reads
+# The three timing models run at once, each with THREADS threads; make fails if any of them does
 VIEWS := $(BUILD)/views
 VIEW_INPUTS := flow/views.tcl $(SETTINGS) constraints/$(LEVEL).model.sdc $(BUILD)/7_final.odb $(BUILD)/7_final.spef
 
 views: final
 	VIEW=abstract $(STAGE) $(VIEWS)/$(LEVEL).lef $(BUILD)/logs/8_views_abstract.log \
 	  $(VIEW_INPUTS) -- $(OPENROAD) flow/views.tcl
-	VIEW=slow $(STAGE) $(VIEWS)/$(LEVEL)_slow.lib $(BUILD)/logs/8_views_slow.log \
-	  $(VIEW_INPUTS) -- $(OPENROAD) flow/views.tcl
-	VIEW=typical $(STAGE) $(VIEWS)/$(LEVEL)_typical.lib $(BUILD)/logs/8_views_typical.log \
-	  $(VIEW_INPUTS) -- $(OPENROAD) flow/views.tcl
-	VIEW=fast $(STAGE) $(VIEWS)/$(LEVEL)_fast.lib $(BUILD)/logs/8_views_fast.log \
-	  $(VIEW_INPUTS) -- $(OPENROAD) flow/views.tcl
+	pids=""; \
+	for view in slow typical fast; do \
+	  VIEW=$$view $(STAGE) $(VIEWS)/$(LEVEL)_$$view.lib $(BUILD)/logs/8_views_$$view.log \
+	    $(VIEW_INPUTS) -- $(OPENROAD) flow/views.tcl & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
 
 # Views of the placed tile, with which CI synthesizes the cluster for its early sign-off
 CI_TILE_VIEWS := build/ci/tile_views
@@ -289,10 +293,12 @@ layout-rxe_cluster: layout-rxe_tile
 # The cluster's lvs can outgrow the machine's memory, so each run is bounded (KiB); a check stopped
 # there fails
 SIGNOFF_MEMORY ?= 40000000
-# Phony targets take no pattern rule, so each level has its own
+# A release run applies sign-off's release bars in the same run (SIGNOFF_FLAGS=--release), where
+# any open item fails. Phony targets take no pattern rule, so each level has its own
+SIGNOFF_FLAGS ?=
 define signoff_level
 	mkdir -p build/signoff
-	ulimit -v $(SIGNOFF_MEMORY); signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(1); echo $$? > build/signoff/$(1).status
+	ulimit -v $(SIGNOFF_MEMORY); signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/$(1); echo $$? > build/signoff/$(1).status
 endef
 signoff-rxe_tile: layout-rxe_tile
 	$(call signoff_level,rxe_tile)

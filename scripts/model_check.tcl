@@ -6,6 +6,8 @@ set view [dict get {SS slow TT typical FF fast} $corner]
 set model [expr {[info exists ::env(MODEL_CHECK_LIB)] ? $::env(MODEL_CHECK_LIB) : "build/rxe_tile/views/rxe_tile_$view.lib"}]
 set final [expr {[info exists ::env(TILE_FINAL)] ? $::env(TILE_FINAL) : "build/rxe_tile/7_final"}]
 set out [expr {[info exists ::env(MODEL_CHECK_OUT)] ? $::env(MODEL_CHECK_OUT) : "build/model_check"}]
+# The model's constraints hold the tile's derates, which are the cluster's too: on the model they
+# apply to its clock to output arcs and not to its checks, as in the cluster
 set sdc constraints/rxe_tile.model.sdc
 file mkdir $out
 sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
@@ -19,13 +21,24 @@ foreach path [list $model $final.v $final.spef $sdc] {
 # TOLERANCE
 # A model arc may differ from the routed tile by at most 5 ps. The cluster times the tile's ports by
 # the model alone, and its worst functional setup slack is -27.2 ps and its hold slack +0.9 ps, so
-# an error of a few ps moves a verdict. At inputs and at light loads the model agrees within 1 ps,
-# so the bound is met by a sound model and missed by a wrong arc.
+# an error of a few ps moves a verdict. Both sides take the tile's derates. On run tile-eleventh-pass
+# the rewritten models agree within 1.6 ps at inputs (over the three input transitions below) and
+# 3.3 ps at outputs (between the tables' loads), and models that lack the derates miss by up to
+# 28.6 ps at SS, so the bound is met by a sound model and missed by a wrong arc.
 set tolerance 5.0
 
-# Clock to output is judged up to 46.08 fF outside the tile, the first load of the model's tables
-# above the largest that the cluster puts on a tile output (36.5 fF at SS in run cluster-sixth-pass)
+# Clock to output and output transitions are judged up to 46.08 fF outside the tile, the first load
+# of the model's tables above the largest that the cluster puts on a tile output (36.5 fF at SS in
+# run cluster-sixth-pass)
 set load_limit 46.08
+
+# The slow and typical models carry the latest clock to output, which the cluster's setup check takes,
+# and the fast model the earliest, which its hold check takes. The other is listed but not judged.
+set judged_side [dict get {SS late TT late FF early} $corner]
+
+# Setup and hold are judged with no transition at the inputs, at 60% of the model's max_transition,
+# which lies between its tables' points, and at the max_transition itself
+set transition_shares {0.0 0.6 1.0}
 
 # MODEL ARCS
 # Only arcs that the comparison below times may stand in the model: setup and hold from clk at
@@ -39,6 +52,7 @@ set widths {}
 set arcs 0
 set loads {0.0}
 set pin ""
+set limits {}
 foreach line [split $text \n] {
   if {[regexp {^\s*type\s*\("([^"]+)"\)} $line -> name]} {
     set pin ""
@@ -55,6 +69,8 @@ foreach line [split $text \n] {
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
   } elseif {[regexp {^\s*direction\s*:\s*(\w+)} $line -> direction] && $pin ne ""} {
     dict set directions $pin $direction
+  } elseif {[regexp {^\s*max_transition\s*:\s*([0-9.]+)} $line -> limit] && $pin ne ""} {
+    dict set limits $pin $limit
   } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
     if {!($type in {setup_rising hold_rising rising_edge} || ($pin eq "clk" && $type in {min_clock_tree_path max_clock_tree_path}))} {
       error "$model: $pin has a $type arc, which the check does not time"
@@ -75,12 +91,28 @@ dict unset directions VSS
 # Loads outside the tile: none, and each load of the model's output tables
 set loads [lsort -real -unique $loads]
 
+# MAX TRANSITION
+# Every input but the clock must carry a max_transition, so that the cluster holds the transition at
+# the tile's pins to the range that the model's tables cover. A pin without it fails; the inputs are
+# then timed with no transition alone.
+set unlimited {}
+foreach name [dict keys $directions] {
+  if {[dict get $directions $name] eq "input" && $name ne "clk" && ![dict exists $limits $name]} {
+    lappend unlimited $name
+  }
+}
+set transitions {0}
+if {[dict size $limits]} {
+  set max_transition [tcl::mathfunc::min {*}[dict values $limits]]
+  set transitions [lsort -real -unique [lmap share $transition_shares {expr {round($max_transition * $share)}}]]
+}
+
 # TIMING OF ONE SIDE
-# Setup and hold margins at every input and the latest and earliest clock to output at every output
-# and load, in ps, keyed {port check edge load}. Each input arrives at the clock's edge at the port,
-# as the model assumes: a setup margin is the period less the slack, a hold margin the negated hold
-# slack. An output's required time is the next edge, so its latest arrival is the period less the
-# setup slack and its earliest is the hold slack.
+# Setup and hold margins at every input, and the latest and earliest clock to output and the greatest
+# and least transition at every output and load, in ps, keyed {port check edge load}. Each input
+# arrives at the clock's edge at the port, as the model assumes: a setup margin is the period less the
+# slack, a hold margin the negated hold slack. An output's required time is the next edge, so its
+# latest arrival is the period less the setup slack and its earliest is the hold slack.
 proc worst_slack {args} {
   set ends [find_timing_paths {*}$args -group_path_count 1]
   if {![llength $ends]} {
@@ -90,7 +122,7 @@ proc worst_slack {args} {
 }
 
 proc margins {spef} {
-  global sdc loads
+  global sdc loads transitions
   set values {}
   read_sdc $sdc
   set_propagated_clock [all_clocks]
@@ -98,15 +130,19 @@ proc margins {spef} {
 
   set inputs [all_inputs -no_clocks]
   set_input_delay 0 -clock core_clk $inputs
-  foreach port $inputs {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      set setup [worst_slack -${edge}_from $port -path_delay max]
-      set hold [worst_slack -${edge}_from $port -path_delay min]
-      dict set values [list $name setup $edge -] [expr {$setup eq "none" ? "none" : $period - $setup}]
-      dict set values [list $name hold $edge -] [expr {$hold eq "none" ? "none" : -$hold}]
+  foreach transition $transitions {
+    set_input_transition $transition $inputs
+    foreach port $inputs {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        set setup [worst_slack -${edge}_from $port -path_delay max]
+        set hold [worst_slack -${edge}_from $port -path_delay min]
+        dict set values [list $name setup $edge ${transition}ps] [expr {$setup eq "none" ? "none" : $period - $setup}]
+        dict set values [list $name hold $edge ${transition}ps] [expr {$hold eq "none" ? "none" : -$hold}]
+      }
     }
   }
+  set_input_transition 0 $inputs
   unset_input_delay -clock core_clk $inputs
 
   # OpenSTA times a load set after the SPEF wrongly (it keeps the old load, or drops the wire), so
@@ -123,8 +159,13 @@ proc margins {spef} {
       foreach edge {rise fall} {
         set late [worst_slack -${edge}_to $port -path_delay max]
         set early [worst_slack -${edge}_to $port -path_delay min]
-        dict set values [list $name clock-to-output $edge $load] [expr {$late eq "none" ? "none" : $period - $late}]
+        dict set values [list $name clock-to-output-late $edge $load] [expr {$late eq "none" ? "none" : $period - $late}]
         dict set values [list $name clock-to-output-early $edge $load] $early
+        # A port without a clock arc has no transition to compare
+        set slew_late [expr {$late eq "none" ? "none" : [get_property [sta::find_pin $name] slew_max_$edge]}]
+        set slew_early [expr {$early eq "none" ? "none" : [get_property [sta::find_pin $name] slew_min_$edge]}]
+        dict set values [list $name transition-late $edge $load] $slew_late
+        dict set values [list $name transition-early $edge $load] $slew_early
       }
     }
   }
@@ -193,8 +234,7 @@ set routed [margins $final.spef]
 
 # COMPARISON
 # Every key must be on both sides. A port with an arc on one side only fails like a difference
-# over the tolerance. The earliest clock to output is listed but not judged: the model has one arc
-# an output, the latest, and flat timing checks hold across the tile's edge.
+# over the tolerance.
 set missing {}
 foreach key [lsort -unique [concat [dict keys $modelled] [dict keys $routed]]] {
   if {![dict exists $modelled $key] || ![dict exists $routed $key]} {
@@ -216,7 +256,7 @@ foreach key [lsort -dictionary [dict keys $routed]] {
   lassign $key port check edge load
   set model_value [dict get $modelled $key]
   set routed_value [dict get $routed $key]
-  set judged [expr {$check ne "clock-to-output-early" && ($load eq "-" || $load <= $load_limit)}]
+  set judged [expr {[string match *ps $load] || ([string match *-$judged_side $check] && $load <= $load_limit)}]
   set verdict [expr {$judged ? "" : "not judged"}]
   if {$model_value eq "none" && $routed_value eq "none"} {
     set difference "no arc"
@@ -237,16 +277,21 @@ foreach key [lsort -dictionary [dict keys $routed]] {
   lappend lines [format "%-16s %-21s %-4s %6s %9s %9s %7s %s" $port $check $edge $load \
     [number $model_value] [number $routed_value] [number $difference] $verdict]
 }
+foreach port [lsort -dictionary $unlimited] {
+  lappend lines [format "%-16s %-21s %-4s %6s %9s %9s %7s %s" $port max_transition - - missing - - FAIL]
+  incr failures
+}
 
 # REPORT
 set summary {}
-lappend summary "model check of rxe_tile at $corner, tolerance $tolerance ps, clock to output judged up to $load_limit fF"
+lappend summary "model check of rxe_tile at $corner, tolerance $tolerance ps, $judged_side clock to output and transitions judged up to $load_limit fF"
+lappend summary "setup and hold at input transitions of [join $transitions {, }] ps; [expr {[dict size $limits] ? "max_transition [format %g $max_transition] ps" : "no max_transition"}] at inputs, [llength $unlimited] inputs without it"
 lappend summary [format "%-21s %-4s %6s %9s  %s" check edge arcs largest port]
 set largest {0.0 none}
 foreach group [lsort -index 2 -decreasing [lsort [dict keys $worst]]] {
   lassign [dict get $worst $group] difference port load
   lassign $group check edge judged
-  set where [expr {$load eq "-" ? $port : "$port at $load fF"}]
+  set where [expr {[string match *ps $load] ? "$port at [string range $load 0 end-2] ps transition" : "$port at $load fF"}]
   lappend summary [format "%-21s %-4s %6d %9.1f  %s%s" $check $edge [dict get $counts $group] $difference $where \
     [expr {$judged ? "" : " (not judged)"}]]
   if {$judged && abs($difference) >= abs([lindex $largest 0])} {
@@ -254,15 +299,15 @@ foreach group [lsort -index 2 -decreasing [lsort [dict keys $worst]]] {
   }
 }
 set verdict [expr {$failures ? "FAIL" : "PASS"}]
-lappend summary [format "model_check %s %s: largest difference %.1f ps at %s; %d arcs over %.1f ps or on one side only; run time %.0f s" \
+lappend summary [format "model_check %s %s: largest difference %.1f ps at %s; %d arcs over %.1f ps, on one side only or inputs without max_transition; run time %.0f s" \
   $corner $verdict {*}$largest $failures $tolerance [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 set report $out/$corner.txt
 set file [open $report w]
 puts $file "timing model $model, timed as one instance, against the routed tile $final.v with $final.spef"
-puts $file "corner $corner, constraints $sdc, times in ps, loads outside the tile in fF, difference routed less model"
+puts $file "corner $corner, constraints $sdc, times in ps, at: the input transition in ps or the load outside the tile in fF, difference routed less model"
 puts $file ""
-puts $file [format "%-16s %-21s %-4s %6s %9s %9s %7s" port check edge load model routed difference]
+puts $file [format "%-16s %-21s %-4s %6s %9s %9s %7s" port check edge at model routed difference]
 puts $file [join $lines \n]
 puts $file ""
 puts $file [join $summary \n]

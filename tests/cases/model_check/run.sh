@@ -3,6 +3,7 @@ set -u
 
 # INPUTS
 views=${TILE_VIEWS:-build/rxe_tile/views}
+final=${TILE_FINAL:-build/rxe_tile/7_final}
 out=${MODEL_CHECK_CASES:-build/model_check/cases}
 rm -rf $out
 mkdir -p $out
@@ -42,9 +43,42 @@ awk '
 ' $views/rxe_tile_slow.lib > $out/setup_changed.lib || { echo "FAIL  setup_changed: the arc was not found"; exit 1; }
 expect_failure setup_changed '^cv_valid +setup +rise .* FAIL$' MODEL_CHECK_LIB=$out/setup_changed.lib
 
+# ONE TABLE POINT CHANGED
+# The same setup 20 ps more at the last point of its table, the model's max_transition alone
+awk '
+  /^ *pin\("/ { pin = $0 }
+  /timing_type/ { type = $3 }
+  /rise_constraint|fall_constraint/ { table = $1 }
+  pin ~ /"cv_valid"/ && type == "setup_rising;" && table ~ /^rise_constraint/ && /values\(/ {
+    match($0, /-?[0-9.]+"/)
+    value = substr($0, RSTART, RLENGTH - 1)
+    sub(/-?[0-9.]+"/, sprintf("%.5f\"", value + 20))
+    changed++
+  }
+  { print }
+  END { if (changed != 1) exit 1 }
+' $views/rxe_tile_slow.lib > $out/last_point_changed.lib || { echo "FAIL  last_point_changed: the arc was not found"; exit 1; }
+expect_failure last_point_changed '^cv_valid +setup +rise +[1-9][0-9]*ps .* FAIL$' MODEL_CHECK_LIB=$out/last_point_changed.lib
+
+# WITHOUT MAX TRANSITION
+# The slow model with its inputs' max_transition removed
+grep -v 'max_transition' $views/rxe_tile_slow.lib > $out/no_max_transition.lib
+expect_failure no_max_transition '^cv_valid +max_transition .* FAIL$' MODEL_CHECK_LIB=$out/no_max_transition.lib
+
 # ANOTHER CORNER
 # The fast model checked at SS
 expect_failure fast_model_at_ss '^cv_valid +setup +rise .* FAIL$' MODEL_CHECK_LIB=$views/rxe_tile_fast.lib
+
+# WITHOUT DERATES
+# The slow model as write_timing_model writes it from the routed tile: its setup and hold values
+# lack the tile's derates
+env TILE_FINAL=$final UNDERATED_LIB=$out/underated.lib \
+  sta -no_init -no_splash -exit tests/cases/model_check/underated.tcl > $out/underated_written.log 2>&1
+if [ ! -s $out/underated.lib ]; then
+  echo "FAIL  underated: the model was not written"
+  exit 1
+fi
+expect_failure underated '^[^ ]+ +setup +(rise|fall) .* FAIL$' MODEL_CHECK_LIB=$out/underated.lib TILE_FINAL=$final
 
 if [ $failures -ne 0 ]; then
   echo "$failures cases did not fail"
