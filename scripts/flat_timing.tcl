@@ -180,7 +180,9 @@ if {[llength $unannotated] || $partial} {
 }
 
 # TIMING
+# Setup and hold must be met at both corners; a miss fails the run after its summary
 set lines {}
+set misses {}
 foreach corner {SS FF} {
   set report $out/${mode}_$corner.txt
   set setup_wns [sta::worst_slack -max -corner $corner]
@@ -196,6 +198,11 @@ foreach corner {SS FF} {
   report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} >> $report
   report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} >> $report
   lappend lines [format "%-6s %-3s flat        setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+  foreach {check wns} [list setup $setup_wns hold $hold_wns] {
+    if {$wns < 0.0} {
+      lappend misses [format "%s %.1f ps at %s" $check $wns $corner]
+    }
+  }
 }
 # Worst setup paths that cross a tile's boundary (start and end not in one tile), one line each:
 # the paths that the levels' own sign-off runs time only through the tile's model
@@ -457,18 +464,30 @@ foreach {corner side check} {SS max setup FF min hold} {
 }
 
 # TABLE
-# A difference counts over the limit either way; a lower bound only when above it
+# A difference counts over the limit either way; a lower bound only when above it.
+# One kind is listed and not counted: hold out of a tile, where sign-off is the more optimistic. The
+# fast model gives each output one earliest arrival for each total load, timed with that load
+# lumped at the port; on run cluster-fourteenth-pass such paths read 5.6 to 7.5 ps later in
+# sign-off than in flat timing, which times the tile's and the cluster's wire as one net. Flat
+# timing covers such a path where its own hold slack is not negative, and flat hold is judged
+# above.
 set over {}
+set covered {}
 set table $out/boundary_$mode.txt
 set file [open $table w]
 puts $file [join {list direction check corner startpoint {tile pin} endpoint {sign-off ps} {flat ps} {difference ps} note} \t]
 foreach row $boundary_rows {
   lassign $row list direction line_check corner startpoint tile_pin endpoint signoff_slack flat_slack difference note
   set figures [lmap value [list $signoff_slack $flat_slack $difference] {expr {$value eq "" ? "-" : [format %.1f $value]}}]
-  puts $file [join [list $list $direction $line_check $corner $startpoint $tile_pin $endpoint {*}$figures $note] \t]
   if {$difference ne "" && ($difference > $boundary_limit || ($note eq "" && $difference < -$boundary_limit))} {
-    lappend over $row
+    if {$direction eq "out" && $line_check eq "hold" && $difference > 0 && $flat_slack >= 0.0} {
+      lappend covered $row
+      set note "covered by flat hold"
+    } else {
+      lappend over $row
+    }
   }
+  puts $file [join [list $list $direction $line_check $corner $startpoint $tile_pin $endpoint {*}$figures $note] \t]
 }
 foreach problem $boundary_problems {
   puts $file "problem\t$problem"
@@ -501,7 +520,13 @@ foreach {corner check} {SS setup FF hold} {
         incr over_count
       }
     }
-    set counts "$compared paths compared, $bounded bounded only, $over_count over $boundary_limit ps"
+    set covered_count 0
+    foreach row $covered {
+      if {[lindex $row 1] eq $direction && [lindex $row 3] eq $corner} {
+        incr covered_count
+      }
+    }
+    set counts "$compared paths compared, $bounded bounded only, $over_count over $boundary_limit ps, $covered_count over it and covered by flat hold"
     if {$largest eq ""} {
       lappend lines [format "%-6s %-3s boundary    %-3s %-5s no path compared; %s" $mode $corner $direction $check $counts]
       continue
@@ -611,6 +636,11 @@ set channel [open $summary w]
 puts $channel [join [concat $kept $lines] \n]
 close $channel
 puts [join $lines \n]
+
+# A flat setup or hold miss fails after the summary
+if {[llength $misses]} {
+  error "mode $mode: flat timing misses [join $misses {, }], reported in $out"
+}
 
 # The scan inputs' proof fails after the summary
 if {$mode eq "func" && ([llength $scan_faults] || !$scan_heads)} {

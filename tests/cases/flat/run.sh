@@ -74,4 +74,22 @@ else
   failures=$((failures + 1))
 fi
 
+# A SETUP MISS
+# A copy of the constraints whose functional clock has a 600 ps period: flat setup misses, and the
+# run must fail on it
+mkdir -p $cases/short_period
+cp -r constraints $cases/short_period/constraints
+sed -i 's/^create_clock -name core_clk -period 1000 /create_clock -name core_clk -period 600 /' \
+  $cases/short_period/constraints/rxe_cluster.func.sdc
+MODE=func SIGNOFF_TIMING=$signoff_timing FLAT_OUT=$cases/short_period FLAT_CONSTRAINTS=$cases/short_period/constraints \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $cases/short_period.log 2>&1
+status=$?
+line=$(grep -o 'flat timing misses setup .*' $cases/short_period.log | head -1)
+if [ $status -ne 0 ] && [ -n "$line" ]; then
+  echo "ok    short_period: exit $status, ${line:0:160}"
+else
+  echo "FAIL  short_period: exit $status, no failing setup line in $cases/short_period.log"
+  failures=$((failures + 1))
+fi
+
 exit $failures
