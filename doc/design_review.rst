@@ -203,3 +203,66 @@ the bench.
    * - swap 4
      - The old flow's last byte is late while a new beat of it arrives and another tile is idle.
      - ``backpressure`` run
+
+Closure findings
+----------------
+
+Faults found in the flow and the hand-off models while the design was closed, after the second
+reading. Each is a case that a check or a run now covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Finding
+     - Fix
+     - Covered by
+   * - C1
+     - The flow did not repeat: two runs from the same cluster placement differed after the tree
+       stage's ``optimize_mirroring`` (one clock buffer mirrored in one run and not in the other),
+       and the floorplan's port-band group listed its registers in memory-address order.
+     - ``optimize_mirroring`` is left out at placement and after the tree; the group is sorted by
+       name.
+     - Three tree stages and two global routes from one placement, compared by
+       ``scripts/compare_builds.py``; the cluster built twice from the release run's placement
+       (record *Thirteenth pass*)
+   * - C2
+     - The tile's timing model carried no derate on its setup and hold values
+       (``write_timing_model`` sets derates aside), one clock-to-output arc from the latest
+       arrival only, and output transitions without the wire to the port, so the cluster's
+       sign-off passed tile inputs that flat timing failed by up to 28 ps.
+     - The views take the model's structure from ``write_timing_model`` and rewrite its values
+       from the routed tile: setup and hold under the tile's derates, clock-to-output and
+       transitions at each table load from the routed ports, the latest in the slow and typical
+       views and the earliest in the fast one.
+     - ``make model-check`` (fails on a model written without derates); the boundary table of
+       ``make flat`` (sign-off against flat timing, within 5 ps)
+   * - C3
+     - The kit's scan flops carry an SI setup check without a condition, so functional mode timed
+       the cluster's ``scan_in`` paths to the tiles' chain heads, which cannot load in that mode.
+     - Functional-mode setup from ``scan_in`` is a false path at both levels, with its proof beside
+       it in the constraints; hold stays timed.
+     - ``make flat`` in functional mode; sign-off's exceptions check at both levels
+   * - C4
+     - The cluster's clock leaf nets had names with a '/', which the SPEF reader took for
+       hierarchy, so the flow's ECO and final timing ran without their parasitics (hold at FF
+       -5.7 ps in the flow against +7.9 ps in sign-off).
+     - Leaf buffers and nets are named without '/', '.' or brackets; every stage that reads a SPEF
+       stops on a routed net without parasitics.
+     - The ECO and final stages of every run (seen to stop on the fifteenth pass's routed
+       cluster)
+   * - C5
+     - The ECO accepted a result with one pin over the slew limit for its setup gain: the resizer
+       buffers on the placement's Steiner tree, which was half the routed length of that net.
+     - Pins still over the repair's target get a buffer of their own between driver and pins, and
+       the ECO stands only with no electrical violation after its extraction.
+     - The cluster's ECO in each run
+   * - C6
+     - The plan's clock figures (insertion under 250 ps, port registers within 30 ps at both
+       levels) were estimates from before any tree existed.
+     - The plan derives them from the trees as built (cluster mean insertion at most 600 ps at
+       SS; port registers within 30 ps at the tile and 40 ps at the cluster) and states the
+       on-chip variation on the unshared tree; the integration notes give what the chip's tree
+       matches.
+     - ``make measure`` (the cluster's mean insertion); sign-off's clock figures in each record
