@@ -81,7 +81,7 @@ eco: route
 # The final database, DEF, netlist and SPEF, and the timing reports on extracted parasitics
 final: $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 	$(STAGE) $(BUILD)/7_final.odb $(BUILD)/logs/7_final.log \
-	  $(OPEN) $(BUILD)/$(ROUTED_DB) flow/finish.tcl \
+	  $(OPEN) flow/$(LEVEL)/closure.tcl $(BUILD)/$(ROUTED_DB) flow/finish.tcl \
 	  -- $(OPENROAD) flow/finish.tcl
 
 # GDS: the DEF streamed with the platform's layer map, cells from their own GDS

@@ -70,41 +70,6 @@ report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock
 # cluster-twelfth-pass). Each round swaps the R cells on the paths with less than the level's
 # setup_margin at SS, except hold cells and cells whose pins have less than swap_hold_guard ps of
 # hold slack.
-proc flavour_swaps {margin hold_guard} {
-  set swapped 0
-  for {set round 0} {$round < 20} {incr round} {
-    # The paths' output pins are listed before any hold slack is read, since that timing update
-    # frees the paths found (OpenSTA crashed in PathExpanded otherwise)
-    set pins [dict create]
-    foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max $margin] {
-      foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-          dict set pins [get_full_name $pin] $pin
-        }
-      }
-    }
-    set names {}
-    dict for {name pin} $pins {
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {[string match "*_ASAP7_75t_R" $master] && ![string match "HB*" $master] &&
-          [get_property $pin slack_min] >= $hold_guard} {
-        dict set names [get_full_name $cell] [regsub {_R$} $master _L]
-      }
-    }
-    if {[dict size $names] == 0} {
-      break
-    }
-    dict for {name master} $names {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-      incr swapped
-    }
-    puts "flavour swaps, round $round: [dict size $names] cells, setup WNS SS [format %.1f [sta::worst_slack -max -corner SS]] ps"
-  }
-  return $swapped
-}
 set swap_hold_guard [expr {$hold_margin + 20.0}]
 set swapped [flavour_swaps $setup_margin $swap_hold_guard]
 set swapped_setup [sta::worst_slack -max -corner SS]

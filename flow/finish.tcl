@@ -1,10 +1,31 @@
 source flow/open.tcl
+source flow/$level/closure.tcl
 # The routed database, or the ECO stage's where the level has one
-read_db $build/$::env(ROUTED_DB)
+set routed $build/$::env(ROUTED_DB)
+read_db $routed
 set ::clock_tree_built 1
 source $sdc_func
 set block [ord::get_db_block]
 set reports $build/reports
+
+# FLAVOUR SWAPS ON THE FINAL ROUTE
+# The ECO's own route leaves near misses that its swaps, made before that route, did not see: in a
+# trial of the tile on this flow the ECO ended at -10.8 ps at SS on five endpoints. A swap from R to
+# L keeps every wire, so the routed database's extraction times the swapped cells exactly; it is
+# made in a session of its own, since extraction drops the router's patches.
+file delete $build/7_swap.spef
+exec openroad -no_init -no_splash -exit << "source flow/open.tcl
+read_db $routed
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_swap.spef
+" >& $build/logs/7_final_extract.log
+read_extraction $build/7_swap.spef
+set routed_setup [sta::worst_slack -max -corner SS]
+set swapped [flavour_swaps $setup_margin [expr {$hold_margin + 20.0}]]
+puts [format "flavour swaps on the final route: %d cells, setup WNS SS %.1f to %.1f ps" \
+  $swapped $routed_setup [sta::worst_slack -max -corner SS]]
+file delete $build/7_swap.spef
 
 # FINAL DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches
@@ -31,6 +52,7 @@ foreach corner {SS FF} {
 }
 close $file
 set file [open $reports/final_summary.txt w]
+puts $file "flavour swaps $swapped (setup WNS SS before them [format %.1f $routed_setup] ps)"
 puts $file "setup WNS SS  [format %.1f [sta::worst_slack -max -corner SS]] ps (extracted)"
 puts $file "setup TNS SS  [format %.1f [sta::total_negative_slack -max -corner SS]] ps"
 puts $file "hold WNS FF   [format %.1f [sta::worst_slack -min -corner FF]] ps"
