@@ -293,12 +293,10 @@ layout-rxe_cluster: layout-rxe_tile
 # The cluster's lvs can outgrow the machine's memory, so each run is bounded (KiB); a check stopped
 # there fails
 SIGNOFF_MEMORY ?= 40000000
-# A release run applies sign-off's release bars in the same run (SIGNOFF_FLAGS=--release), where
-# any open item fails. Phony targets take no pattern rule, so each level has its own
-SIGNOFF_FLAGS ?=
+# Phony targets take no pattern rule, so each level has its own
 define signoff_level
 	mkdir -p build/signoff
-	ulimit -v $(SIGNOFF_MEMORY); signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/$(1); echo $$? > build/signoff/$(1).status
+	ulimit -v $(SIGNOFF_MEMORY); signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(1); echo $$? > build/signoff/$(1).status
 endef
 signoff-rxe_tile: layout-rxe_tile
 	$(call signoff_level,rxe_tile)
@@ -306,6 +304,18 @@ signoff-rxe_cluster: layout-rxe_cluster
 	$(call signoff_level,rxe_cluster)
 
 own-checks: measure ir flat scan-sim xprop model-check $(if $(filter rxe_cluster,$(LEVEL)),gds-trace)
+
+# RELEASE BARS
+# Sign-off's release bars on each level's final layout, where any open item fails. They compare
+# the figures with the record, which sign-off refuses to write in the same run, so they run after
+# the recorded run of make signoff, in runs of their own
+.PHONY: release-bars
+release-bars:
+	status=0; \
+	for level in rxe_tile rxe_cluster; do \
+	  (ulimit -v $(SIGNOFF_MEMORY); signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out build/signoff-release/$$level) || status=1; \
+	done; \
+	exit $$status
 
 # CHECKS
 check: place
