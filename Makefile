@@ -86,10 +86,12 @@ final: $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 
 # GDS: the DEF streamed with the platform's layer map, cells from their own GDS
 PLATFORM := $(FLOW_HOME)/platforms/asap7
+# The level's flavours and those that only its final stage takes, as its settings list them
+FLAVOURS := $(shell sed -n 's/^set \(vt\|final\)_flavours {\(.*\)}$$/\2/p' flow/$(LEVEL)/config.tcl)
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach flavour,L R,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach flavour,$(FLAVOURS),$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(if $(filter rxe_cluster,$(LEVEL)),$(TILE_VIEW_DIR)/rxe_tile.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32.lef)
-GDS_CELLS := $(foreach flavour,L R,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+GDS_CELLS := $(foreach flavour,$(FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
   $(if $(filter rxe_cluster,$(LEVEL)),build/rxe_tile/7_final.gds)
 gds: final
 	$(STAGE) $(BUILD)/7_final.gds $(BUILD)/logs/7_gds.log \

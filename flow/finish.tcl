@@ -22,9 +22,25 @@ write_spef $build/7_swap.spef
 " >& $build/logs/7_final_extract.log
 read_extraction $build/7_swap.spef
 set routed_setup [sta::worst_slack -max -corner SS]
-set swapped [flavour_swaps $setup_margin [expr {$hold_margin + 20.0}]]
+set hold_guard [expr {$hold_margin + 20.0}]
+set swapped [flavour_swaps $setup_margin $hold_guard]
 puts [format "flavour swaps on the final route: %d cells, setup WNS SS %.1f to %.1f ps" \
   $swapped $routed_setup [sta::worst_slack -max -corner SS]]
+
+# FINAL FLAVOUR SWAPS
+# Paths still under the final margin take the level's final flavours, each from the one before
+# (L to SL), so that only their cells carry the faster flavour's leakage. The earlier stages load
+# none of these flavours.
+set final_setup [sta::worst_slack -max -corner SS]
+set final_swapped 0
+set from L
+foreach flavour $final_flavours {
+  read_flavour $flavour
+  incr final_swapped [flavour_swaps $final_setup_margin $hold_guard $from $flavour]
+  set from $flavour
+}
+puts [format "final flavour swaps: %d cells, setup WNS SS %.1f to %.1f ps" \
+  $final_swapped $final_setup [sta::worst_slack -max -corner SS]]
 file delete $build/7_swap.spef
 
 # FINAL DATABASE, DEF AND NETLIST
@@ -53,6 +69,7 @@ foreach corner {SS FF} {
 close $file
 set file [open $reports/final_summary.txt w]
 puts $file "flavour swaps $swapped (setup WNS SS before them [format %.1f $routed_setup] ps)"
+puts $file "final flavour swaps $final_swapped to [join $final_flavours {, }] (setup WNS SS before them [format %.1f $final_setup] ps)"
 puts $file "setup WNS SS  [format %.1f [sta::worst_slack -max -corner SS]] ps (extracted)"
 puts $file "setup TNS SS  [format %.1f [sta::total_negative_slack -max -corner SS]] ps"
 puts $file "hold WNS FF   [format %.1f [sta::worst_slack -min -corner FF]] ps"

@@ -161,9 +161,28 @@ proc read_extraction {spef} {
   }
 }
 
+# FINAL FLAVOURS
+# Loads a flavour that only the final stage takes (the level's final_flavours): its LEF as a library
+# of the database, unless the database holds it already, and its Liberty at both corners. A session
+# that reads the final database needs it for the cells that the final stage swapped.
+proc read_flavour {flavour} {
+  foreach lef [cell_lef_files $flavour] {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+      read_lef $lef
+    }
+  }
+  foreach corner {SS FF} {
+    foreach library [liberty_files $corner $flavour] {
+      read_liberty -corner $corner $library
+    }
+  }
+}
+
 # FLAVOUR SWAPS
-# Swaps R cells on the paths under the setup margin at SS to L (the ECO and the final stage)
-proc flavour_swaps {margin hold_guard} {
+# Swaps cells of one flavour on the paths under the setup margin at SS to another: R to L in the ECO
+# and the final stage, L to SL in the final stage. The hold guard is the least hold slack that a
+# swapped cell's output keeps.
+proc flavour_swaps {margin hold_guard {from R} {to L}} {
   set swapped 0
   for {set round 0} {$round < 20} {incr round} {
     # The paths' output pins are listed before any hold slack is read, since that timing update
@@ -182,9 +201,9 @@ proc flavour_swaps {margin hold_guard} {
     dict for {name pin} $pins {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      if {[string match "*_ASAP7_75t_R" $master] && ![string match "HB*" $master] &&
+      if {[string match "*_ASAP7_75t_$from" $master] && ![string match "HB*" $master] &&
           [get_property $pin slack_min] >= $hold_guard} {
-        dict set names [get_full_name $cell] [regsub {_R$} $master _L]
+        dict set names [get_full_name $cell] [regsub "_$from\$" $master _$to]
       }
     }
     if {[dict size $names] == 0} {
@@ -194,7 +213,7 @@ proc flavour_swaps {margin hold_guard} {
       replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
       incr swapped
     }
-    puts "flavour swaps, round $round: [dict size $names] cells, setup WNS SS [format %.1f [sta::worst_slack -max -corner SS]] ps"
+    puts "flavour swaps $from to $to, round $round: [dict size $names] cells, setup WNS SS [format %.1f [sta::worst_slack -max -corner SS]] ps"
   }
   return $swapped
 }

@@ -10,11 +10,12 @@ file mkdir $views
 set_thread_count $threads
 
 # LIBRARIES
-# A session loads one corner only, so that the timing model takes that corner's delays
+# A session loads one corner only, so that the timing model takes that corner's delays. The final
+# database holds the final stage's flavours too.
 suppress_message STA 1111
 if {$view ne "abstract"} {
   set corner [dict get {slow SS typical TT fast FF} $view]
-  foreach library [liberty_files $corner $vt_flavours] {
+  foreach library [liberty_files $corner [concat $vt_flavours $final_flavours]] {
     read_liberty $library
   }
 }

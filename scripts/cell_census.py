@@ -156,7 +156,7 @@ def pin_directions(paths):
 def level_libraries(level, platform):
     library = platform / "lib" / "NLDM"
     paths = []
-    for flavour in ("L", "R"):
+    for flavour in ("L", "R", "SL"):
         for group, date in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120")):
             paths.append(library / f"asap7sc7p5t_{group}_{flavour}VT_SS_nldm_{date}.lib.gz")
         paths.append(library / f"asap7sc7p5t_SEQ_{flavour}VT_SS_nldm_220123.lib")

@@ -10,9 +10,9 @@ sta::set_thread_count 4
 
 source flow/platform.tcl
 source flow/rxe_tile/config.tcl
-set flavours $vt_flavours
+set flavours [concat $vt_flavours $final_flavours]
 source flow/rxe_cluster/config.tcl
-set flavours [lsort -unique [concat $flavours $vt_flavours]]
+set flavours [lsort -unique [concat $flavours $vt_flavours $final_flavours]]
 set constraints [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints"}]
 set sdc $constraints/rxe_cluster.$mode.sdc
 foreach path [list $tile_final.v $tile_final.spef $cluster_final.v $cluster_final.spef $sdc] {

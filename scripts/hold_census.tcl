@@ -10,6 +10,10 @@ if {![file readable $database]} {
 
 # TIMING SESSION
 read_db $database
+# The final stage's own flavours, which the other stages do not load
+foreach flavour $final_flavours {
+  read_flavour $flavour
+}
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set spef [file rootname $database].spef

@@ -41,6 +41,10 @@ proc unmeasured {names message} {
 set physical_types {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
 if {[catch {
   read_db $final.odb
+  # The final stage's own flavours, which the other stages do not load
+  foreach flavour $final_flavours {
+    read_flavour $flavour
+  }
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set counted 0

@@ -212,7 +212,7 @@ set modelled [margins ""]
 # Linking a new design clears the model's constraints; its library stays but is not used
 source flow/platform.tcl
 source flow/rxe_tile/config.tcl
-foreach library [liberty_files $corner $vt_flavours] {
+foreach library [liberty_files $corner [concat $vt_flavours $final_flavours]] {
   read_liberty $library
 }
 read_verilog $final.v

@@ -50,5 +50,14 @@ set scan_chains 4
 set min_routing_layer M2
 set max_routing_layer M6
 
+# FINAL STAGE
+# Flavours that only the final stage takes, for the paths that its L swaps leave under the final
+# setup margin at SS (ps); every view, check and simulation of the final layout reads them too. An
+# SLVT cell leaks 6 to 12 times as much as its LVT one, so the margin is small: on a trial tile of
+# this flow whose ECO ended at -10.8 ps at SS on five endpoints, 10 cells took SL and setup read
+# +6.4 ps at SS, in the final stage and in sign-off alike.
+set final_flavours {SL}
+set final_setup_margin 3
+
 # RUN
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]

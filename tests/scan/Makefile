@@ -19,15 +19,19 @@ $(BUILD)/netlists.txt: FORCE
 	echo "$(CLUSTER) $(TILE)" | cmp -s - $@ || echo "$(CLUSTER) $(TILE)" > $@
 
 # CELL MODELS
-# The kit models only its RVT cells. The LVT cells have the same function, so their models are the
-# RVT ones under the LVT names.
+# The kit models only its RVT cells. The other flavours' cells have the same function, so their
+# models are the RVT ones under their names, for each flavour that a level's settings list.
 STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(addprefix $(STDCELL)/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v) \
   $(STDCELL)/empty.v $(HERE)/cells.v
-$(BUILD)/cells.v: $(CELL_MODELS)
+LEVEL_SETTINGS := $(ROOT)/flow/rxe_tile/config.tcl $(ROOT)/flow/rxe_cluster/config.tcl
+FLAVOURS := $(sort $(shell sed -n 's/^set \(vt\|final\)_flavours {\(.*\)}$$/\2/p' $(LEVEL_SETTINGS)))
+$(BUILD)/cells.v: $(CELL_MODELS) $(LEVEL_SETTINGS)
 	mkdir -p $(BUILD)
 	cat $(CELL_MODELS) > $@.tmp
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS) >> $@.tmp
+	for flavour in $(filter-out R,$(FLAVOURS)); do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS) >> $@.tmp || exit 1; \
+	done
 	mv $@.tmp $@
 
 # CHAIN TABLE

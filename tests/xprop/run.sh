@@ -15,16 +15,23 @@ runs=${*:-tile-rtl tile-netlist cluster-rtl cluster-netlist}
 mkdir -p $out
 
 # CELL MODELS
-# The kit models its RVT cells only. The LVT cells have the same function, so their models are the
-# RVT ones under the LVT names.
+# The kit models its RVT cells only. The other flavours' cells have the same function, so their
+# models are the RVT ones under their names, for each flavour that a level's settings list.
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 seq_models=$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 cell_models="$seq_models $stdcell/asap7sc7p5t_AO_RVT_TT_201020.v $stdcell/asap7sc7p5t_OA_RVT_TT_201020.v
   $stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v $stdcell/empty.v"
-if ! cat $cell_models > $out/cells.v || ! sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $cell_models >> $out/cells.v; then
+flavours=$(sed -n 's/^set \(vt\|final\)_flavours {\(.*\)}$/\2/p' flow/rxe_tile/config.tcl flow/rxe_cluster/config.tcl | tr ' ' '\n' | sort -u)
+if [ -z "$flavours" ] || ! cat $cell_models > $out/cells.v; then
   echo "xprop: FAIL, the cell models were not read"
   exit 1
 fi
+for flavour in $flavours; do
+  if [ "$flavour" != R ] && ! sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" $cell_models >> $out/cells.v; then
+    echo "xprop: FAIL, the cell models were not read"
+    exit 1
+  fi
+done
 
 # SIMULATION
 # A run passes when the simulation ends normally and prints its PASS line. Icarus runs four-state

@@ -2,7 +2,7 @@
 # SOURCE names the cluster database and TARGET the copy to write
 source flow/platform.tcl
 read_lef $tech_lef
-foreach lef [cell_lef_files {L R}] {
+foreach lef [cell_lef_files {L R SL}] {
   read_lef $lef
 }
 foreach lef [list build/rxe_tile/views/rxe_tile.lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_256x32.lef] {

@@ -1,7 +1,7 @@
 source flow/platform.tcl
 source flow/rxe_tile/config.tcl
 suppress_msg 1111 1212 198
-foreach library [liberty_files SS $vt_flavours] {
+foreach library [liberty_files SS [concat $vt_flavours $final_flavours]] {
   read_liberty $library
 }
 read_verilog $::env(TILE_FINAL).v
