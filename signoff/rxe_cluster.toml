@@ -62,6 +62,16 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# In functional mode the scan inputs stand still: the chip holds its test pins, and the SDC cuts
+# their setup, since each reaches only a chain head's SI pin, which a scan flop loads only with SE
+# at 1 and the mode holds scan_en at 0 (flat timing checks both halves on the netlist)
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are held constant in functional mode, and no scan flop loads SI with scan_en at 0 (constraints, functional mode)"
+
 # The reset enters without a clock and is released through the two-flop synchronizer, which
 # test_mode bypasses in scan
 [[crossing]]
