@@ -560,3 +560,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers; ECO accepted (repair and new route); sign-off: SIGNOFF FAIL, electrical (1 slew pin, ``wire14743/A`` 0.371 ns at SS); the tree stage's mirroring differed from cluster-fourteenth-pass by one cell
      - 5,514.0 (sign-off; 31,863 cells)
      - twelfth_pass.rst
+   * - tile-thirteenth-pass
+     - 685c0c7, THREADS=10, fresh clone, empty build, one invocation of ``make -j2 signoff``; sign-off started by hand in that clone (``--release`` with ``--record`` refused)
+     - tile, 128
+     - GDS, views, complete sign-off run, own checks
+     - -8.7 (sign-off, func; flow -10.8); -49.6 routed, before the ECO
+     - -12.2 (sign-off)
+     - +13.5 (sign-off and flow)
+     - 0 (global route)
+     - 0 router markers; ECO: 10 flavour swaps, then repair and a new route, accepted; final stage: 44 swaps, no gain (the worst path is all LVT); sign-off: SIGNOFF FAIL, 26 pass, slack; the same databases as a trial build from synthesis to the ECO
+     - 4,780.2 (sign-off; 31,468 cells)
+     - thirteenth_pass.rst
+   * - cluster-sixteenth-pass
+     - 685c0c7 as above, tile views of tile-thirteenth-pass
+     - cluster, 128
+     - GDS, complete sign-off run, own checks
+     - +16.9 (sign-off, func; flow +19.9); +20.6 routed, before the ECO
+     - 0.0
+     - +13.6 (sign-off and flow)
+     - 0 (global route)
+     - 0 router markers; ECO: 1 slew buffer, repair and a new route, accepted (2 slew pins to none); sign-off: SIGNOFF FAIL, 27 pass, crossings (passes with ca030b4's entry) and levels (the tile); built again from its placement database, the same at all 12 checkpoints
+     - 5,386.6 (sign-off; 31,401 cells)
+     - thirteenth_pass.rst

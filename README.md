@@ -9,121 +9,111 @@ Yosys and OpenROAD flow driven by make.
 
 ![routed cluster](runs/rxe_cluster/layout.png)
 
-The routed cluster of run cluster-fourteenth-pass (commit 4a23714): the eight tiles along the
+The routed cluster of run cluster-sixteenth-pass (commit 685c0c7): the eight tiles along the
 north (grey logic in blue frames), the class-table SRAMs (orange) under each tile's east edge in
 the feed band, the store row of twelve SRAMs in six pairs along the south with the spine's logic
 between them, and the grid's M7 to M9 straps with the VDD (red) and VSS (blue) bumps.
 
-## Status: both levels SIGNOFF PASS in one run; the cluster's result did not repeat
+## Status: not signed off; the tile misses setup by 8.7 ps
 
-The latest run is `make -j2 signoff THREADS=10` at commit 4a23714, once, in a new worktree whose
-build folder started empty: the tile (run tile-eleventh-pass), its views, the cluster on those
-views (run cluster-fourteenth-pass), sign-off on both levels in both modes and the own checks, in
-2 h 10 min with no restart. The record, `runs/twelfth_pass.rst`, says what ran; every figure below
-comes from that run unless its row names another. The commits after 4a23714 change the flat
-timing script's shift mode (1af4d69, run again on the same databases), the bench (3f770f8, a
-test-mode run), records, documents and `signoff/pending`; no stage of the flow reads them. Release 1.0 (git tag `release-1.0`, commit ac632e7, record
-`runs/release_1_0.rst`) remains the last release. Earlier runs are listed in `runs/README.rst`.
+The latest run is `make -j2 signoff THREADS=10` at commit 685c0c7, once, in a fresh clone whose
+build folder started empty: the tile (run tile-thirteenth-pass), its views, the cluster on those
+views (run cluster-sixteenth-pass), sign-off on both levels and the own checks. The record,
+`runs/thirteenth_pass.rst`, says what ran. The run was meant as release 1.1 and passed sign-off's
+`--release` beside `--record`, which sign-off refuses in one run ("CI and releases compare
+figures with the record; write it in a run of your own"). So both sign-off runs were started by
+hand in the same clone with the Makefile's own command without `--release`, and `make ir flat`
+ran again after them. Every figure below comes from that run unless its row names another.
 Sign-off's version is 1.6d.
 
-- tile: SIGNOFF PASS, 27 checks pass (setup +2.0 ps at SS, hold +2.4 ps at FF).
-- cluster: SIGNOFF PASS, 29 checks pass, levels among them (setup +11.9 ps at SS, hold +7.9 ps
-  at FF, no pin over the slew limit).
+- tile: SIGNOFF FAIL, 26 checks pass; slack fails: setup -8.7 ps at SS (`ctx_start` to
+  `cv_ready_reg`, 2 endpoints, -12.2 ps in all); hold +13.5 ps at FF.
+- cluster: SIGNOFF FAIL, 27 checks pass; failed: crossings and levels. Setup +16.9 ps at SS,
+  hold +13.6 ps at FF, no pin over the slew limit. Levels fails on the tile's verdict. Crossings
+  failed on the 16 `scan_in` ports, which sign-off takes as asynchronous now that their
+  functional-mode setup is cut (080d4dd); ca030b4, after the run, lists them as a static crossing
+  with its reason, and a crossings-only run on this run's cluster then passes (4 of 4).
 - own checks: ir, scan-sim, xprop, measure, model-check, gds-trace and flat pass. `make flat`
-  reports functional setup -28.4 ps at SS on two scan paths from the cluster's `scan_in` ports to
-  tile 0's chain heads, which the cluster's sign-off times through the tile's model and passes;
-  every other path passes in flat timing, and hold passes.
+  meets setup and hold in both modes at SS and FF (functional setup +6.4 ps at SS, where the
+  tile alone reads -8.7 ps against its 600 ps input budget), and the forty boundary paths each
+  way agree with sign-off within 5 ps, except tile outputs' hold at FF, where sign-off reads up
+  to 8.1 ps more than flat timing (38 of 40 rows, listed as covered by flat hold).
+- repeatability: the cluster built again from the run's placement database came out the same at
+  every checkpoint to the final database and GDS (12 of 12, `scripts/compare_builds.py`), and
+  the tile the same as a trial build from synthesis to the ECO, whose final stage, run again with
+  the run's script, wrote the run's final database.
 
-The run did not repeat. The same command at a0c7551, whose stage inputs are 4a23714's, ran again
-from an empty build as a release run (runs tile-twelfth-pass and cluster-fifteenth-pass): the tile
-came out the same (SIGNOFF PASS, the same netlist and views), but the cluster's tree stage
-mirrored one cell fewer, everything after it differed, and its sign-off ended SIGNOFF FAIL on one
-pin over the slew limit (0.371 ns against 0.32 ns; setup +3.2 ps at SS). No release was made
-from it; `runs/twelfth_pass.rst` gives both runs.
+No release was made: release 1.0 (git tag `release-1.0`, commit ac632e7, record
+`runs/release_1_0.rst`) remains the last release, and it is not signed off. Earlier runs are
+listed in `runs/README.rst`.
 
-What stays open against the plan and the flat figures is listed below and in `signoff/pending`.
+The commits after 685c0c7 change the integration notes (what the chip's tree must match), the
+cluster's sign-off configuration (ca030b4, the crossing entry above), the Makefile (`make release-bars`: sign-off's release bars in runs of their own, after the recorded
+run), and, in 24fc1b9, the final stage: it swaps to SLVT the cells on the paths that its LVT swaps
+leave under 3 ps at SS. On a trial tile of this flow (the run's tile up to its ECO, the same
+databases) 10 cells took SLVT (0.03% of the tile's cells) and setup read +6.4 ps at SS, in the
+final stage and in sign-off alike, and sign-off's design, structure, slack, electrical, drc, lvs
+and routing checks passed on it. No full run has used 24fc1b9, so no figure below comes from it.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS: 27 pass; cluster SIGNOFF PASS: 29 pass | signoff, tile-eleventh-pass, cluster-fourteenth-pass |
-| core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile +2.0 ps at SS, +113.5 ps at TT, +167.7 ps at FF; cluster +11.9 ps at SS (tile 2's feed, `head_lane_reg` to `slot_last[0]_reg`), +165.6 ps at TT, +228.0 ps at FF | signoff, same runs |
-| hold | no negative slack | tile +24.2 ps at SS, +13.4 ps at TT, +2.4 ps at FF; cluster +24.8 ps at SS, +19.7 ps at TT, +7.9 ps at FF | same |
-| scan shift clock | 5.000 ns in shift mode | tile +1,611.2 ps setup at SS; cluster +1,968.4 ps setup at SS, with `rst_n` held at 1; hold as in function | same |
-| detailed routing, drc, lvs | no marker, pass | tile: 0 router markers after 10 iterations, ECO by 14 flavour swaps with no new route; cluster: 0 after 5, ECO by 4 flavour swaps with no new route (+0.8 to +11.9 ps); routing, drc and lvs pass at both levels | same |
-| slew, capacitance, fanout | within the kit's limits | pass at both levels; cluster's worst slew 0.304 ns at SS against 0.32 ns (2 pins over in the eleventh pass) | signoff |
-| clock trees | plan: the tile's trunk up its centre line, the cluster's along the channel band, spine registers with the tiles' | both built so by the project's own tree script (`flow/clock_trunk.tcl`), with a buffer beside each tile's clock pin; tile pins reached at up to 254.3 ps at SS | tile-eleventh-pass, cluster-fourteenth-pass, `make measure` |
-| clock-pin slew at TT | at most 60 ps | tile 40.2 ps; cluster 42.8 ps | signoff |
-| port registers from the mean clock arrival | at most 30 ps (plan), sign-off's bound 50 ps | tile 22.1 ps at SS, 17.8 ps at FF; cluster 36.1 ps at SS, 24.5 ps at FF; the tile meets the plan's bound, the cluster sign-off's only | signoff |
-| clock insertion | plan: under 250 ps at the top | tile mean 326.0 ps at SS; cluster registers' mean 556.1 ps at SS | signoff |
-| static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.495% VDD, 0.507% VSS; cluster 1.308% VDD (at store SRAM 1), 1.502% VSS (10.5 mV, at store SRAM 0) | signoff |
-| static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.619% VDD, 0.633% VSS; cluster 1.635% VDD, 1.877% VSS; both levels at the worst tile 1.063% (VDD, tile 3) and 1.097% (VSS, tile 2), on sign-off's workload power (tile 6.069 mW, cluster 180.8 mW), feed points and resistances | `make ir` |
-| flat timing of the whole cluster | reported per mode and corner | functional: setup -28.4 ps at SS (TNS -36.7 ps) on two scan paths timed in functional mode, `scan_in[1]` and `scan_in[0]` to tile 0's chain heads (-28.4, -8.2 ps); every other path across a tile's boundary passes (the cluster's own worst +11.9 ps), and the tiles' own paths pass; hold +24.8 ps at SS, +7.5 ps at FF; shift (at 1af4d69, on the run's databases, every one of the 49,080 registers clocked): setup +1,965.3 ps, hold +24.8 ps at SS and +7.5 ps at FF | `make flat` |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF FAIL: 26 pass, slack fails; cluster SIGNOFF FAIL: 27 pass, crossings and levels fail (crossings passes with ca030b4's entry) | signoff, tile-thirteenth-pass, cluster-sixteenth-pass |
+| core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile -8.7 ps at SS (`ctx_start` to `cv_ready_reg`, 2 endpoints, -12.2 ps in all), +93.4 ps at TT, +148.8 ps at FF; cluster +16.9 ps at SS (`m_rpt_ready` to `u_merge.last_grant[4]_reg`), +157.5 ps at TT, +209.6 ps at FF | signoff, same runs |
+| hold | no negative slack | tile +25.6 ps at SS, +21.3 ps at TT, +13.5 ps at FF; cluster +33.7 ps at SS, +23.2 ps at TT, +13.6 ps at FF | same |
+| scan shift clock | 5.000 ns in shift mode | tile +1,591.3 ps setup at SS; cluster +1,934.9 ps setup at SS, with `rst_n` held at 1; hold as in function | same |
+| detailed routing, drc, lvs | no marker, pass | tile: 0 router markers, ECO by 10 flavour swaps then repair and a new route (-49.6 to -10.8 ps at SS), final stage 44 swaps with no gain; cluster: 0 router markers, ECO by repair and a new route with one slew buffer (+20.6 to +19.9 ps at SS, 2 slew pins to none); routing, drc and lvs pass at both levels | same |
+| slew, capacitance, fanout | within the kit's limits; tile inputs within the model's 310 ps | tile passes (worst 0.282 ns at SS); cluster passes (worst 0.258 ns at SS); no tile input over the model's 310 ps | signoff |
+| clock trees | plan: the tile's trunk up its centre line, the cluster's along the channel band, spine registers with the tiles' | both built so by the project's own tree script (`flow/clock_trunk.tcl`), with a buffer beside each tile's clock pin | tile-thirteenth-pass, cluster-sixteenth-pass |
+| clock-pin slew at TT | at most 60 ps | tile 41.3 ps; cluster 40.3 ps | signoff |
+| port registers from the mean clock arrival | plan: tile 30 ps, cluster 40 ps (sign-off's bound 50 ps) | tile 27.1 ps at SS; cluster 42.0 ps at SS, over the plan's 40 ps and within sign-off's 50 ps | signoff |
+| cluster mean insertion | plan: at most 600 ps at SS | 537.8 ps at SS (sign-off), 536.9 ps (`make measure`); tile mean 329.7 ps, tile pins reached at up to 233.3 ps | signoff, `make measure` |
+| static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.529% VDD, 0.533% VSS; cluster 1.308% VDD (at store SRAM 1), 1.502% VSS (10.5 mV, at store SRAM 0) | signoff |
+| static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.662% VDD, 0.667% VSS; cluster 1.635% VDD, 1.877% VSS; both levels at the worst tile 1.111% (VDD, tile 3) and 1.137% (VSS, tile 2), on sign-off's workload power (tile 6.150 mW, cluster 181.3 mW), feed points and resistances (run again after the cluster's sign-off) | `make ir` |
+| flat timing of the whole cluster | setup and hold met in both modes at SS and FF; the twenty worst boundary paths each way within 5 ps of sign-off | passes in both modes: functional setup +6.4 ps at SS, +237.4 ps at FF, hold +25.6 ps at SS, +12.6 ps at FF; shift setup +1,930.8 ps at SS; 16 of 16 `scan_in` reach only SI pins with SE held at 0; boundary paths within 5 ps of sign-off (largest +1.8 ps into the tiles, -3.1 ps out of them in setup, -3.0 ps into them in hold) except 38 rows of tile output hold at FF, up to 8.1 ps more in sign-off, covered by flat hold | `make flat` |
 | scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches | `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes: tile and cluster, RTL and final netlists | `make xprop` |
-| tile timing model against the routed tile | within 5 ps at loads up to 46 fF | passes: clock-to-output within 2.5 ps at SS, TT and FF at 46 fF; setup and hold at every input agree | `make model-check` |
+| tile timing model against the routed tile | within 5 ps: setup and hold at three input transitions, early and late clock-to-output, transitions, max_transition on every input | passes: largest difference 2.1 ps at SS, 1.7 ps at TT, 1.4 ps at FF | `make model-check` |
 | stream throughput, peak workload | at least 6,250 bytes per 1,000 cycles | 7,017 | bench `workload` |
-| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels; with the test-mode run of 3f770f8 the cluster catches 30 of 30 mutants over all modules and 18 of 20 in control logic, the tile 27 of 30 and 18 of 20 (`signoff run --only coverage,mutants,gatesim`, `runs/mutants.rst`) | signoff |
-| gate-level bench | pass from random starts | tile passes; cluster passes | signoff |
-| tile size | nearest 27,000 placed instances | 31,075 placed standard cells, 957 of them hold cells (the specification's Size section gives where the cells go) | tile-eleventh-pass |
-| cluster's own cells | at most 28,000 (sign-off ceiling) | 23,811 synthesized, 31,609 placed, 712 of them hold cells | signoff, cluster-fourteenth-pass |
+| bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels (tile 90% of mutants over all modules and in control logic; cluster 30 of 30 over all modules, 18 of 20 in control logic) | signoff |
+| gate-level bench | pass from random starts | tile 22 of 22; cluster 22 of 22 | signoff |
+| tile size | nearest 27,000 placed instances | 31,468 placed standard cells (the specification's Size section gives where the cells go) | tile-thirteenth-pass |
+| cluster's own cells | at most 28,000 (sign-off ceiling) | 23,811 synthesized, 31,401 placed | signoff, cluster-sixteenth-pass |
 | outline | tile 7,970 to 8,130 um2, cluster 125,800 to 128,300 um2 | tile 8,048.9 um2; cluster 127,059.2 um2 | signoff goals |
 | tile aspect, starting utilization | 4.75 to 5.25; 54% | 5.00; 54.03% | `make measure` |
 | channels between tiles | at most 10 um | 4.374 um, all seven | `make measure` |
 | SLVT share of instances | at most 32% at each level | 0% at both levels (LVT and RVT only) | `make measure` |
+| repeatability | the same databases from the same inputs and thread count | tile: a trial build and the run gave the same databases from synthesis to the final stage; cluster: three tree stages and two global routes from the run's placement the same; the cluster built again from the run's placement: 12 of 12 checkpoints the same, final database and GDS included | `scripts/compare_builds.py`, record |
 | Murphi models, offset-wrap proof | pass | pass (888,554 and 86,180 states; 9 assertions proved) | `make model` (run at 2f38d1f; the models are unchanged since), `make formal` (in CI) |
 
-What changed in this run, judged in `runs/eleventh_pass.rst` and `runs/twelfth_pass.rst`:
+What is closed: the specification, interfaces and review table (with the closure findings C1 to
+C6); the full-size RTL at both levels with its bench, reference model, coverage and mutants; the
+gate-level bench; the protocol models and the offset proof; both levels placed on designed
+floorplans with the planned clock trunks, routed to no router marker, with GDS and complete
+sign-off runs in both modes; a flow that repeats from the same inputs and thread count; tile
+models that time the boundary as flat timing does; flat timing that passes in both modes; the
+project's own checks, each seen to fail on a bad input; the hand-off (`make handoff`, last made
+from release 1.0), the grid plan (`doc/grid.rst`) and the integration notes
+(`doc/integration.rst`); CI, whose clean-clone run of `.ci/run` with an empty HOME is recorded in
+each closing note.
 
-- The cluster's ungated registers have two buffers in series in their gate stage, as the tile's
-  (e124583). Its setup went from -6.1 to +11.9 ps at SS (tile 2's `cv_ready` into its feed, which
-  the eleventh pass missed, now passes), and its 2 slew pins went to none; hold at FF went from
-  +12.6 to +7.9 ps.
-- The flat timing script times every register in shift mode and fails on a register without a
-  clock (1af4d69), where it had timed only the registers outside clock gates.
-- After the run, the bench gained a run that releases the reset in test mode (3f770f8); it
-  catches the cluster's survivor in the reset synchronizer's bypass.
+What is open (`signoff/pending` is empty: each item below fails its check outright):
 
-What is closed: the specification, interfaces and review table (with the reset case of the
-second reading); the full-size RTL at both levels with its bench, reference model, coverage and
-mutants; the gate-level bench; the protocol models and the offset proof; both levels placed on
-designed floorplans with the planned clock trunks, routed to no router marker, with GDS and
-complete sign-off runs in both modes; sign-off at both levels (SIGNOFF PASS from one full run,
-tile-eleventh-pass and cluster-fourteenth-pass); the project's own checks, each seen to fail on a bad input; the
-hand-off (`make handoff`, last made from release 1.0), the grid plan (`doc/grid.rst`) and the
-integration notes (`doc/integration.rst`); CI, whose clean-clone run of `.ci/run` with an empty
-HOME is recorded in each closing note.
+- the tile's setup at SS, -8.7 ps on `ctx_start` to `cv_ready_reg` (24fc1b9's SLVT swap closed
+  the same tile at +6.4 ps in a trial, not yet in a full run);
+- the cluster's crossings check in the run, which ca030b4's entry passes on the same layout;
+- the cluster's port registers at 42.0 ps from the mean, against the plan's 40 ps (derived
+  before this run from four runs at 33.5 to 38.1 ps); sign-off's bound, 50 ps, is met;
+- release 1.1: no run has yet passed sign-off at both levels, so no release was made.
 
-What is open, each in `signoff/pending` with its best figure and cause, except the port-register
-bound, which sign-off's own bound (50 ps) covers, and the repeatability, which the record gives:
-
-- the top's clock insertion, 556.1 ps at SS against the plan's 250 ps, since the tile's own
-  insertion (326.0 ps) and the trunk to its pin set the spine's;
-- the plan's 30 ps bound on the port registers' distance from the mean at the cluster (36.1 ps);
-- repeatability: the cluster's flow does not give the same layout from the same inputs (the tree
-  stage's mirroring step), and the repeat at a0c7551 failed sign-off on one slew pin, so the
-  cluster's margins do not cover the spread between runs;
-- flat functional setup: -28.4 ps on scan paths from the cluster's `scan_in` ports to tile 0's
-  chain heads, where the cluster's budget for those ports (500 ps after its mean clock) and its
-  wire to tile 0 meet the hold cells that the tile's repair put on its `scan_in` inputs; the
-  cluster's sign-off passes these paths through the tile's model (a Liberty model's setup arc
-  takes no timing derate at the cluster).
-
-Weaknesses that no check judges: the tile model's output transition tables read 19 to 42 ps
-below the routed tile's port slews at 46 fF at SS (the routed delay calculation's driver waveform
-against the library's table; measured on release 1.0's tile), so cells that take tile outputs see
-slower slews in flat timing than through the model; the routed tile's earliest clock-to-output is
-up to 27.6 ps before the model's single arc at SS (`rpt_valid`, at 92 fF, tile-tenth-pass), which only flat hold covers;
-and the 0.36 R C fraction is one fit over two groups of outputs (0.27 to 0.40 and 0.73 to 0.79 of
-R C). The input-branch hold repair found nothing to do in the ninth to eleventh passes; in the
-twelfth it put 14 delay cells on the cluster's input paths at global route and left six ingress
-registers' inputs below zero on that estimate (worst -13.5 ps at FF) with no gate input that had
-room; sign-off's hold passes on the routed cluster (+7.9 ps at FF at its worst). The flow's ECO and final timing at the
-cluster lack the parasitics of the clock leaf nets behind the feeds' clock gates, whose names hold
-a '/' that OpenSTA's SPEF reader takes for hierarchy (928 warnings in the ECO's log), so the flow's
-hold at FF (-5.7 ps) is not sign-off's (+7.9 ps, on its own extraction; `runs/twelfth_pass.rst`). In synthesis, yosys's `opt_share` takes the driver from two of
-the tile control's kept nets (`ready_held`, `ready_tight`), which come out as tie-low copies with
-no loads: the function is unchanged, but those nets do not hold the structure that the RTL's
-comment describes (`runs/tenth_pass.rst`).
+Weaknesses that no check judges: the slow view carries the latest clock-to-output only, so the
+cluster's hold at SS through it is optimistic by up to 23.4 ps (16.6 ps at TT), and the fast
+view carries the earliest only, so setup at FF is optimistic by up to 13.7 ps; flat timing covers
+both. The tile outputs' hold through the fast view reads up to 8.1 ps more than flat timing (the
+output load lumped at the port). The input-branch hold repair found nothing to do in this run. In
+synthesis, yosys's `opt_share` takes the driver from two of the tile control's kept nets
+(`ready_held`, `ready_tight`), which come out as tie-low copies with no loads: the function is
+unchanged, but those nets do not hold the structure that the RTL's comment describes
+(`runs/tenth_pass.rst`).
 
 RTL freeze: the RTL was frozen at commit 1284a3f. Commit 13ba40d changed the cluster's port gates
 after the freeze, for the reset case of the second reading, commits 05cdfe6 and 763b543 the
@@ -164,9 +154,10 @@ command `signoff`. Only a SIGNOFF PASS from `signoff` counts as signed off.
 | `make views LEVEL=rxe_tile` | the tile's LEF abstract and one Liberty model per corner, each corner in a session of its own |
 | `make gds LEVEL=rxe_cluster` | the cluster likewise, on the tile's views and the SRAMs as macros |
 | `make eco LEVEL=...` | R to L flavour swaps on the routed layout's slowest paths, which keep its wires, then, where a miss or an electrical violation is left, repair on the extracted parasitics and routing again, kept only if setup at SS gains with no router marker and no new hold miss; part of the flow for the levels in `ECO_LEVELS` (both levels) |
+| `make release-bars` | sign-off's release bars on both levels, in runs of their own after the recorded run of `make signoff` (sign-off compares their figures with the record) |
 | `make handoff` | both levels' GDS, netlists, SPEF, SDCs by mode and the tile's LEF and Liberty, from one run, into `build/handoff/` with a MANIFEST; it builds nothing |
 | `make scan-sim`, `make flat`, `make measure`, `make ir`, `make xprop`, `make model-check`, `make gds-trace LEVEL=rxe_cluster` | the own checks: scan shift simulation, flat timing, layout measurements, IR drop at 1.25 times the workload's power, the four-state reset simulation, the tile's timing model against its routed timing, and the trace of the cluster's GDS |
-| `make scan-cases`, `make measure-cases`, `make ir-cases`, `make xprop-cases`, `make model-check-cases`, `make gds-trace-cases` | each own check run on a bad input, which it must fail |
+| `make scan-cases`, `make measure-cases`, `make ir-cases`, `make xprop-cases`, `make model-check-cases`, `make gds-trace-cases`, `make flat-cases` | each own check run on a bad input, which it must fail |
 | `make power-sources` | sign-off's feed points from the bump file (`signoff/rxe_cluster.sources.toml`, generated) |
 | `make images LEVEL=...`, `make layout_image LEVEL=...` | the placed picture coloured by unit, and the routed layout picture |
 | `make model` | the Murphi models (outside CI) |
