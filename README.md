@@ -96,7 +96,8 @@ from release 1.0), the grid plan (`doc/grid.rst`) and the integration notes
 (`doc/integration.rst`); CI, whose clean-clone run of `.ci/run` with an empty HOME is recorded in
 each closing note.
 
-What is open (`signoff/pending` is empty: each item below fails its check outright):
+What is open (`signoff/pending` is empty, so the sign-off failures below stand as failures; the
+port-register figure is judged by no check of its own and is written here):
 
 - the tile's setup at SS, -8.7 ps on `ctx_start` to `cv_ready_reg` (24fc1b9's SLVT swap closed
   the same tile at +6.4 ps in a trial, not yet in a full run);
