@@ -25,9 +25,10 @@ OPENROAD := openroad -no_init -no_splash -exit
 .PHONY: synth floorplan pdn place cts groute route eco final gds views handoff images layout_image flat measure measure-cases ir power-sources ir-cases scan-sim scan-cases gds-trace gds-trace-cases signoff own-checks check ci model formal clean
 
 # STAGES
+# The cluster's synthesis reads the tile's configuration for the parameters that the tile is built with
 synth:
 	$(STAGE) $(BUILD)/1_synth.v $(BUILD)/logs/1_synth.log \
-	  $(SETTINGS) $(RTL) flow/synth.tcl \
+	  $(SETTINGS) $(RTL) flow/synth.tcl $(if $(filter rxe_cluster,$(LEVEL)),flow/rxe_tile/config.tcl designs/rxe_tile.json) \
 	  -- yosys -c flow/synth.tcl
 
 floorplan: synth
