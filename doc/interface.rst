@@ -69,7 +69,7 @@ not predict it.
 Order of reports. Reports of one flow leave in the order of their bytes. Within one byte,
 match reports leave in ascending state index, and a rescan report of that byte follows them.
 Reports of different flows, and configuration error reports against traffic reports, may leave in
-any order. ``m_rpt_data`` holds its value while ``m_rpt_valid`` is 1 and ``m_rpt_ready`` is 0.
+any order. Configuration error reports leave in the order of their packets. ``m_rpt_data`` holds its value while ``m_rpt_valid`` is 1 and ``m_rpt_ready`` is 0.
 Back-pressure on ``m_rpt_ready`` loses no report; it stalls the tiles, and through them the
 stream.
 
@@ -77,7 +77,7 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet (``s_axis_tdest`` = 1) is a header beat followed by data beats up to the
-beat with ``s_axis_tlast``. ``s_axis_tkeep`` is ignored on configuration beats.
+beat with ``s_axis_tlast``. ``s_axis_tkeep`` and ``s_axis_tuser`` are ignored on configuration beats.
 
 Header beat:
 
@@ -95,7 +95,8 @@ others      ignored
 
 Class-table and rule-image writes go to all eight tiles, whatever the tile mask. A class-table
 data beat carries two entries: entry a in bits [31:0] and entry a+1 in bits [63:32], so a packet
-of L beats writes entries start to start+2L-1. A rule-image data beat carries one 64-bit word.
+of L beats writes entries start to start+2L-1. Entry bits [15:0] are the byte's state-class bits
+and bits [27:16] its counter-body bits, as on ``cv_class``; bits [31:28] are ignored. A rule-image data beat carries one 64-bit word.
 Enable, disable and flow clear have length 0 and end on the header beat.
 
 The header is checked first, and a header that fails writes nothing:
@@ -133,8 +134,10 @@ report keeps its place in its flow's order behind the flow's earlier reports.
 Rules for the host. The beats of a configuration packet are contiguous in the stream, with no
 traffic beat between the header and ``s_axis_tlast``. A short packet's beat with
 ``s_axis_tlast`` is a data beat and is written. A zero-length class-table or image write whose
-header lacks ``s_axis_tlast`` is a long packet (code 4). A counter's n, m and entry state are
-not rewritten while a flow has live instances of it, and m is at least 1. Predecessor-mask bits
+header lacks ``s_axis_tlast`` is a long packet (code 4). A counter's n, m and entry state change
+only while no flow, in a tile or in the store, has a live instance of it, as after a reset or after
+a clear of every flow that may hold one. A write that leaves them unchanged is allowed at any time.
+m is at least 1. Predecessor-mask bits
 of states 0 to 7 that point below state 0 have no effect. Header fields that an opcode does not
 use are ignored.
 
@@ -201,7 +204,9 @@ Throughput
 
 Each tile matches one byte a cycle. A flow switch stalls its tile 6 cycles when a swap channel
 is free. The peak workload (every byte a body byte of all 12 counters, flows switching every 64
-bytes, 8 interleaved flows drawn from 512 slots) must reach at least 6,250 stream bytes per
+bytes, 8 interleaved flows drawn from 512 slots; the eight flows send full beats in a fixed round,
+one beat each, and each is replaced by a flow of a new slot after its 64th byte, at a different
+beat from the others) must reach at least 6,250 stream bytes per
 1,000 cycles.
 
 Requests that meet

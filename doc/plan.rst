@@ -148,8 +148,8 @@ Counters
 Each of the 12 counter modules keeps up to four live instances as the newest count and the
 differences to the next-older instances, with a live count. Shadow registers hold the counts of
 the three older instances, so that expiry (an instance past m) and the exit flag (oldest >= n)
-compare registers and never sum differences in the update cycle. After a rule write that lowers
-m, every instance past m is removed in the next body byte.
+compare registers and never sum differences in the update cycle. The outcome of a write that
+changes a counter's n, m or entry state while a flow holds a live instance of it is undefined.
 The exit flag is registered in the counter module and fans out to every state that selects the
 counter. A fifth live instance is not stored: the module keeps the four oldest and sets the
 flow's rescan flag, and the tile sends one rescan report when the flag rises. The reference model

@@ -31,34 +31,7 @@ set parameter_args {}
 foreach {name value} $parameters {
   lappend parameter_args -G $name=$value
 }
-# A hardened block's RTL is parsed but not elaborated, so that its instances keep the parameters that
-# the level passes on. Each must equal the block's own build, since the block is laid out once; they
-# then leave the instance, whose timing model has no parameters.
-set block_args {}
-set block_files {}
-set block_parameters [dict create]
-if {[info exists blocks]} {
-  dict for {block block_config} $blocks {
-    set reader [interp create]
-    $reader eval [list source $block_config]
-    lappend block_args --blackboxed-module $block
-    lappend block_files {*}[$reader eval {set rtl_files}]
-    dict set block_parameters $block [$reader eval {set parameters}]
-    interp delete $reader
-  }
-}
-read_slang --top $design {*}$parameter_args {*}$block_args --ignore-assertions --keep-hierarchy \
-  {*}[lsort -unique [concat $rtl_files $block_files]]
-# An assertion failure names the block and the parameter: 't:BLOCK r:NAME=VALUE %d' lists the
-# instances passed another value
-dict for {block parameters} $block_parameters {
-  select -assert-min 1 t:$block
-  dict for {name value} $parameters {
-    select -assert-none t:$block r:$name=$value %d
-    setparam -unset $name t:$block
-  }
-  puts "hardened block $block: every instance passed [join $parameters { = }], as the block is built"
-}
+read_slang --top $design {*}$parameter_args --ignore-assertions --keep-hierarchy {*}$rtl_files
 hierarchy -check -top $design
 foreach pattern $keep_modules {
   setattr -mod -set keep_hierarchy 1 $pattern

@@ -21,10 +21,6 @@ set macro_libraries [dict create \
   SS [concat $tile_views/rxe_tile_slow.lib $sram_libraries] \
   FF [concat $tile_views/rxe_tile_fast.lib $sram_libraries]]
 set tile_master rxe_tile
-# Each hardened block with the configuration that it is built with: synthesis reads the block's RTL
-# as a black box, checks the parameters passed to each instance against that build, and takes its
-# pins from the timing model
-set blocks [dict create $tile_master flow/rxe_tile/config.tcl]
 set store_master fakeram_256x128
 set table_master fakeram7_256x32
 

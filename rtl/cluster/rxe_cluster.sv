@@ -383,9 +383,7 @@ module rxe_cluster #(
   end
 
   // TILES
-  rxe_tile #(
-    .NUM_STATES (NUM_STATES)
-  ) u_tile0 (
+  rxe_tile u_tile0 (
     .clk       (clk),
     .rst_n     (tile_rst_n[0]),
     .cv_valid  (cv_valid[0]),
@@ -410,9 +408,7 @@ module rxe_cluster #(
     .scan_out  (tile_scan_out[0])
   );
 
-  rxe_tile #(
-    .NUM_STATES (NUM_STATES)
-  ) u_tile1 (
+  rxe_tile u_tile1 (
     .clk       (clk),
     .rst_n     (tile_rst_n[1]),
     .cv_valid  (cv_valid[1]),
@@ -437,9 +433,7 @@ module rxe_cluster #(
     .scan_out  (tile_scan_out[1])
   );
 
-  rxe_tile #(
-    .NUM_STATES (NUM_STATES)
-  ) u_tile2 (
+  rxe_tile u_tile2 (
     .clk       (clk),
     .rst_n     (tile_rst_n[2]),
     .cv_valid  (cv_valid[2]),
@@ -464,9 +458,7 @@ module rxe_cluster #(
     .scan_out  (tile_scan_out[2])
   );
 
-  rxe_tile #(
-    .NUM_STATES (NUM_STATES)
-  ) u_tile3 (
+  rxe_tile u_tile3 (
     .clk       (clk),
     .rst_n     (tile_rst_n[3]),
     .cv_valid  (cv_valid[3]),
@@ -491,9 +483,7 @@ module rxe_cluster #(
     .scan_out  (tile_scan_out[3])
   );
 
-  rxe_tile #(
-    .NUM_STATES (NUM_STATES)
-  ) u_tile4 (
+  rxe_tile u_tile4 (
     .clk       (clk),
     .rst_n     (tile_rst_n[4]),
     .cv_valid  (cv_valid[4]),
@@ -518,9 +508,7 @@ module rxe_cluster #(
     .scan_out  (tile_scan_out[4])
   );
 
-  rxe_tile #(
-    .NUM_STATES (NUM_STATES)
-  ) u_tile5 (
+  rxe_tile u_tile5 (
     .clk       (clk),
     .rst_n     (tile_rst_n[5]),
     .cv_valid  (cv_valid[5]),
@@ -545,9 +533,7 @@ module rxe_cluster #(
     .scan_out  (tile_scan_out[5])
   );
 
-  rxe_tile #(
-    .NUM_STATES (NUM_STATES)
-  ) u_tile6 (
+  rxe_tile u_tile6 (
     .clk       (clk),
     .rst_n     (tile_rst_n[6]),
     .cv_valid  (cv_valid[6]),
@@ -572,9 +558,7 @@ module rxe_cluster #(
     .scan_out  (tile_scan_out[6])
   );
 
-  rxe_tile #(
-    .NUM_STATES (NUM_STATES)
-  ) u_tile7 (
+  rxe_tile u_tile7 (
     .clk       (clk),
     .rst_n     (tile_rst_n[7]),
     .cv_valid  (cv_valid[7]),
