@@ -25,10 +25,9 @@ OPENROAD := openroad -no_init -no_splash -exit
 .PHONY: synth floorplan pdn place cts groute route eco final gds views handoff images layout_image flat measure measure-cases ir power-sources ir-cases scan-sim scan-cases gds-trace gds-trace-cases signoff own-checks check ci model formal clean
 
 # STAGES
-# The cluster's synthesis reads the tile's configuration for the parameters that the tile is built with
 synth:
 	$(STAGE) $(BUILD)/1_synth.v $(BUILD)/logs/1_synth.log \
-	  $(SETTINGS) $(RTL) flow/synth.tcl $(if $(filter rxe_cluster,$(LEVEL)),flow/rxe_tile/config.tcl designs/rxe_tile.json) \
+	  $(SETTINGS) $(RTL) flow/synth.tcl \
 	  -- yosys -c flow/synth.tcl
 
 floorplan: synth
@@ -218,6 +217,13 @@ measure:
 # Each measurement seen to fail on a bad input
 measure-cases:
 	tests/cases/measure/run.sh
+
+# THE BENCH AT 224 STATES
+# The cluster's bench with the size package at 224 states, on the states224 case; sign-off's bench
+# runs at the built size
+.PHONY: bench-states
+bench-states:
+	scripts/bench_states.sh
 
 # SCAN
 # Patterns shifted through every cluster chain of the final netlists, compared at the scan outputs

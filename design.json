@@ -1,6 +1,7 @@
 {
   "top": "rxe_cluster",
   "files": [
+    "rtl/common/rxe_size_pkg.sv",
     "rtl/common/rxe_clkgate.sv",
     "rtl/common/rxe_reset_sync.sv",
     "rtl/common/rxe_sram_256x128.sv",

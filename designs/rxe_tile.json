@@ -1,6 +1,7 @@
 {
   "top": "rxe_tile",
   "files": [
+    "rtl/common/rxe_size_pkg.sv",
     "rtl/common/rxe_clkgate.sv",
     "rtl/tile/rxe_context_swap.sv",
     "rtl/tile/rxe_counter.sv",

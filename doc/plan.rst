@@ -81,7 +81,10 @@ The number of states per tile, ``NUM_STATES``, sets the tile's size: rule capaci
 it, and throughput does not. The first synthesis gave 36,337 cells at 192 states and 28,381 at
 128. The requirements accept 128 to 224 states for a tile of about 27,000 instances, and only the
 lowest value comes near that, so ``NUM_STATES`` is 128. The rule image is then 2,768 bits in 44
-words. The context format keeps room for 224 states.
+words. The context format keeps room for 224 states. The size package (``rxe_size_pkg``) holds
+the value: the tile takes it as its parameter's default and the cluster as its own size, which it
+passes to its configuration unit and merge, since a hardened tile is instantiated without
+parameters. The bench runs at 224 states as well (``make bench-states``).
 
 At 128 states the tile synthesizes to 26,772 cells, and the routed tile holds 31,900 standard
 cells, taps, fill and decoupling cells not counted (run tile-third-pass). The planned size is

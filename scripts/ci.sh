@@ -20,6 +20,7 @@ step() {
 step signoff lock
 step signoff run signoff/rxe_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/cluster-function
 step signoff run signoff/rxe_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile-function
+step make bench-states
 step python3 model/test_model.py
 step make -C tests/formal offset
 

@@ -1,8 +1,8 @@
 # DESIGN
 set design rxe_cluster
 set rtl_files [lsort [concat [glob -nocomplain rtl/common/*.sv] [glob rtl/cluster/*.sv]]]
-# Must equal the RTL default, which sign-off elaborates
-set parameters {NUM_STATES 128}
+# The size comes from the size package, as the tiles' does; the cluster has no parameter
+set parameters {}
 set clock_port clk
 set clock_period 1000
 set sdc_func constraints/rxe_cluster.func.sdc

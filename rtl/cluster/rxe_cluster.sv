@@ -1,7 +1,5 @@
 // Regex match cluster: eight NFA tiles behind a shared flow dispatcher, context store and report merge.
-module rxe_cluster #(
-  parameter int NUM_STATES = 128
-) (
+module rxe_cluster (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -25,6 +23,9 @@ module rxe_cluster #(
   input  logic [15:0] scan_in,
   output logic [15:0] scan_out
 );
+
+  // The tiles' size, which the configuration unit and the merge take too (the size package)
+  localparam int NUM_STATES = rxe_size_pkg::NUM_STATES;
 
   // Reset
   logic                reset_released;

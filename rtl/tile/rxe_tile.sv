@@ -1,6 +1,6 @@
 // Bounded-repetition NFA tile that matches one byte a cycle against its rule image.
 module rxe_tile #(
-  parameter int NUM_STATES = 128          // 128 to 224
+  parameter int NUM_STATES = rxe_size_pkg::NUM_STATES   // 128 to 224
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -65,10 +65,10 @@ IMAGE_BITS = STATE_BITS * NUM_STATES + COUNTER_BITS * NUM_COUNTERS
 
 
 class Run:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, num_states=NUM_STATES):
         self.name = name
         self.random = random.Random(seed)
-        self.model = ClusterModel()
+        self.model = ClusterModel(num_states)
         self.stimulus = []
         self.expected = []
         self.segment_reports = 0
@@ -160,7 +160,8 @@ class Run:
     def rule_image(self, rules, start=0, count=None):
         words = rules.words()
         # Bits past the image's length in the last word are ignored
-        words[-1] |= self.random.getrandbits(64) & ~((1 << (IMAGE_BITS % 64)) - 1)
+        image_bits = STATE_BITS * rules.num_states + COUNTER_BITS * NUM_COUNTERS
+        words[-1] |= self.random.getrandbits(64) & ~((1 << (image_bits % 64)) - 1)
         words = words[start:]
         if count is not None:
             words = words[:count]
@@ -1225,9 +1226,46 @@ def mixed():
     run.write()
 
 
+# A CLUSTER OF 224 STATES
+# Run by make bench-states with the size package's NUM_STATES at 224: states from 128 up, counter
+# 11, whose fields lie past the 224 states' fields, and the image's length (72 words).
+def states224():
+    num_states = 224
+    run = Run("states224", 12, num_states)
+    table = ClassTable()
+    table.state_class(1, b"A")
+    table.state_class(2, b"B")
+    table.body(11, b"x")
+    rules = RuleImage(num_states)
+    rules.state(223, 1, start_any=True)
+    rules.counter(11, 1, 3, 223)
+    rules.state(222, 2, counter_exit=11, accepting=True)
+    rules.state(221, 1, start_any=True, accepting=True)
+    rules.state(215, 1, start_any=True)
+    rules.state(219, 2, predecessors=[215], accepting=True)
+    run.configure(rules, table)
+    run.wait()
+    flow = run.flows(1)[0]
+    start = len(run.expected)
+    run.send(flow, b"AxBAB")
+    run.wait()
+    matches = [((value >> 26) & 0xFF, value & 0x3FFFFFF) for value in run.expected[start:]]
+    # The reports that the specification's layout gives: state 221 at 0 and 3, 222 at 2, 219 at 4
+    assert sorted(matches, key=lambda m: m[1]) == [(221, 0), (222, 2), (221, 3), (219, 4)], matches
+    # Word 71 is the image's last and is taken; word 72 lies past it and gives code 2
+    last = rules.words()[-1]
+    run.packet(header_word(OP_RULE_IMAGE, start=71, length=1), [last])
+    run.packet(header_word(OP_RULE_IMAGE, start=72, length=1), [last])
+    run.wait()
+    run.send(flow, b"AB")
+    run.wait()
+    print(f"states224: reports (state, offset) {matches}")
+    run.write()
+
+
 RUNS = [workload, counters, switches, clears, configuration, disabled, backpressure, reset,
         next_lane, mixed]
 
 if __name__ == "__main__":
-    for make in RUNS:
+    for make in RUNS + [states224]:
         make()
