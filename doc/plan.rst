@@ -318,7 +318,11 @@ Feeds
 
 Each feed has a current lane and a next lane, 4 beats in all, a byte serializer that skips bytes
 with TKEEP 0, the class table and the ``cv_`` output register. It requests a swap ahead of the
-current lane's last byte so that the tile stalls exactly 6 cycles when a channel is free. Each
+current lane's last byte so that the tile stalls exactly 6 cycles when a channel is free: the
+request goes out in the cycle before the serializer takes the lane's last byte from the pool, so
+that a launch picked in the next cycle reaches the feed as that byte enters C and offers it in
+t0+1, the cycle in which it would be offered without a swap. A channel starts only in cycles of
+its parity, so a switch whose pick falls in the other cycle stalls the tile 7 cycles. Each
 beat slot also keeps a flag that at most one of its bytes is left, written with the byte mask, so
 that the slot is released without the byte select in the same cycle.
 

@@ -61,6 +61,11 @@ module rxe_cluster_feed (
   logic [2:0]       beat_lane_count;
   logic [3:0]       head_lane_slots;
   logic             head_lane_empty_next;
+  logic [3:0]       head_rest;       // slots of the current lane that stay after this cycle
+  logic             head_beat_in;    // a beat of the current lane arrives this cycle
+  logic             rest_last;       // the one slot that stays holds a single byte after this cycle
+  logic             one_byte_next;   // the current lane holds a single byte after this cycle
+  logic             request;         // the swap may start: at most one byte of the lane is left
   logic [1:0]       beat_position;
 
   // Serializer
@@ -104,6 +109,7 @@ module rxe_cluster_feed (
   logic             drain_seen;
 
   // Checks
+  logic [2:0]       request_history; // request in the last three cycles, [2] the earliest
   logic             taken_previous;
   logic             window_taken;
   logic             stall_armed;
@@ -152,8 +158,9 @@ module rxe_cluster_feed (
   assign free_slot = ~slot_valid & (slot_valid + 4'd1);
   assign push_slot = free_slot & {4{beat_valid}};
   assign beat_position = beat_lane_count[1:0] - {1'b0, pop & (beat_lane == head_lane)};
-  assign head_lane_empty_next = ((slot_valid & head_lane_slots & ~(head_hit & {4{pop}})) == 4'd0)
-                              & ~(beat_valid & (beat_lane == head_lane));
+  assign head_rest = slot_valid & head_lane_slots & ~(head_hit & {4{pop}});
+  assign head_beat_in = beat_valid & (beat_lane == head_lane);
+  assign head_lane_empty_next = (head_rest == 4'd0) & ~head_beat_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -342,13 +349,31 @@ module rxe_cluster_feed (
                          & ~launch & ~window & ~swap_confirm & ~ctx_start & (since_start == 3'd7)
                          & ctx_idle & rpt_empty;
 
+  // SWAP REQUEST
+  // The request is made in the cycle before the serializer takes the last byte of the current lane
+  // from the pool, so that swap_ready is set when it takes it. A launch picked in that cycle reaches
+  // the feed two cycles later, in the cycle in which the byte pipeline moves the last byte into C,
+  // and the byte is offered in t0+1, the cycle in which it would be offered without a swap.
+  // The lane is down to a single byte after this cycle when one beat stays in it, not a marker, with
+  // one byte left after the serializer's take, or when its last slot leaves and a beat of one byte
+  // arrives. If the byte is then held up, the tile does not take it in t0+1 and the swap is
+  // cancelled and tried again, as for a request made later.
+  assign rest_last = pop ? ((head_rest & slot_last) != 4'd0)
+                   : take_byte ? ((keep_rest & (keep_rest - 8'd1)) == 8'd0)
+                   : ((head_rest & slot_last) != 4'd0);
+  assign one_byte_next = ((head_rest != 4'd0) & ((head_rest & (head_rest - 4'd1)) == 4'd0)
+                          & ((head_rest & slot_marker) == 4'd0) & rest_last & ~head_beat_in)
+                       | ((head_rest == 4'd0) & head_beat_in & ~beat_marker
+                          & ((beat_keep & (beat_keep - 8'd1)) == 8'd0));
+  assign request = head_lane_empty_next | one_byte_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       swap_ready <= 1'b0;
       drain_seen <= 1'b0;
       drained <= 1'b0;
     end else begin
-      swap_ready <= head_lane_empty_next & ~launch & ~window & ~swap_confirm & ~local_clear
+      swap_ready <= request & ~launch & ~window & ~swap_confirm & ~local_clear
                   & (since_start >= 3'd3);
       drain_seen <= drain_condition;
       drained <= drain_condition & drain_seen;
@@ -358,10 +383,12 @@ module rxe_cluster_feed (
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      request_history <= 3'd0;
       taken_previous <= 1'b0;
       window_taken <= 1'b0;
       stall_armed <= 1'b0;
     end else begin
+      request_history <= {request_history[1:0], request};
       taken_previous <= taken;
       window_taken <= window & taken;
       if (swap_confirm) begin
@@ -376,6 +403,11 @@ module rxe_cluster_feed (
     if (rst_n) begin
       // one access to the class table a cycle
       assert (!(issue && table_write));
+      // the request comes ahead of the last byte: when the final byte gate holds the last byte in
+      // cycle c, swap_ready was set in c-2 (from the request in c-3) but for the rules that hold it
+      // back, so that a launch picked in c-2 would have reached the feed in c and the last byte
+      // would have been offered in c+1 = t0+1, as without a swap
+      assert (!(gate && c_valid_next && !request_history[2]));
       // no byte taken in s-1 and s
       assert (!(ctx_start && (taken || taken_previous)));
       // six empty update slots: with the last old byte taken in s-2, no byte is

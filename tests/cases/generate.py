@@ -629,6 +629,39 @@ def switches():
                      for _ in range(rng.randrange(120, 240)))
         jobs.append(run.flow_job(flow, data, sparse=rng.random() < 0.3))
     run.interleave(jobs)
+    run.wait()
+
+    # STALL OF A FLOW SWITCH
+    # One tile, so that its swap channel has no other user, and four flows in rotation, each
+    # sending bursts of four full beats, with the stream always valid and m_rpt_ready at 1; one
+    # state accepts on 'q' from any offset. A switch stalls the tile 6 cycles when its channel can
+    # start, and channel 0 starts only in even cycles, so one more when the launch falls in an odd
+    # one. Without an accept every switch keeps the parity, and a rotation of 128 bytes takes
+    # 128 + 4 x 6 = 152 cycles: 842 bytes per 1,000 cycles, which 153 cycles (836) miss. With the
+    # first byte of one flow's bursts a 'q', the accept's stall cycle moves the next switch to the
+    # other parity once a rotation, and the switch after it moves back: 128 + 4 x 6 + 1 + 1 = 154
+    # cycles, 831 bytes per 1,000 cycles, which 155 cycles (825) miss. Each window is 40 rotations
+    # after 8.
+    table = ClassTable()
+    table.state_class(1, b"q")
+    rules = RuleImage()
+    rules.state(NUM_STATES - 1, 1, start_any=True, accepting=True)
+    run.class_table(table)
+    run.rule_image(rules)
+    run.disable(ALL_TILES & ~1)
+    run.ready(100)
+    run.wait()
+    for accepting, goal in ((False, 842), (True, 831)):
+        flows = run.flows(4)
+        for rotation in range(48):
+            if rotation == 8:
+                run.measure(True)
+            for flow in flows:
+                head = b"q" if accepting and flow == flows[0] else b"a"
+                run.send(flow, head + run.text(b"abcdefgh", 31))
+        run.measure(False, goal=goal)
+        run.wait()
+    run.enable(ALL_TILES)
     run.write()
 
 
