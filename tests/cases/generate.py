@@ -661,6 +661,22 @@ def switches():
                 run.send(flow, head + run.text(b"abcdefgh", 31))
         run.measure(False, goal=goal)
         run.wait()
+
+    # BEATS OF ONE BYTE
+    # The same rotation with bursts of eight beats of one byte each: the pool of four beats holds
+    # four bytes, and each flow's last beat reaches the current lane as the slot before it leaves,
+    # so the feed must count an arriving beat of one byte as the lane's last byte to request the
+    # swap in time. Every switch keeps the parity, and a rotation of 32 bytes takes
+    # 4 x (8 + 6) = 56 cycles: 571 bytes per 1,000 cycles, which 57 cycles (561) miss.
+    flows = run.flows(4)
+    for rotation in range(48):
+        if rotation == 8:
+            run.measure(True)
+        for flow in flows:
+            for byte in b"a" + run.text(b"abcdefgh", 7):
+                run.traffic_beat(flow, byte | (run.random.getrandbits(56) << 8), 0x01)
+    run.measure(False, goal=571)
+    run.wait()
     run.enable(ALL_TILES)
     run.write()
 
