@@ -203,7 +203,8 @@ flat:
 	test $$func -eq 0 -a $$shift -eq 0
 
 # The boundary comparison seen to fail on sign-off figures with one slack changed and with an
-# unreadable file, and to pass on figures made equal to the last flat run's
+# unreadable file, and to pass on figures made equal to the last flat run's; flat timing seen to fail
+# on a short period and on a shift SDC that holds scan_en at its port
 flat-cases:
 	tests/cases/flat/run.sh
 

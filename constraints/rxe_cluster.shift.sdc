@@ -13,8 +13,28 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
 # MODE
-# Scan shift: every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: every scan flop takes its scan input. scan_en is held at 1 on the scan flops' own SE
+# pins, not at its port: from the port the constant would reach every clock gate's SE pin as well,
+# and OpenSTA passes no clock through an ICGx1 whose SE is held at 1, so every register behind a
+# gate would be left without a clock and untimed. The gates' SE pins stay driven from scan_en, and
+# each gate is timed as passing the clock, as it does with SE at 1. scan_en reaches no other pin
+# than these two kinds: the RTL uses it only as the gates' test enable, and scan insertion ties it to
+# the flops' SE. Before scan insertion (the synthesized netlist) there is no scan flop to hold.
+set scan_enables {}
+foreach pin [get_pins -quiet -hierarchical */SE] {
+  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend scan_enables $pin
+  }
+}
+if {[llength $scan_enables]} {
+  # Scan shift: the scan flops take SI (scan insertion ties SE to scan_en, which the mode holds at 1)
+  set_case_analysis 1 $scan_enables
+}
+# scan_en stays at 1 through the whole of scan shift, as the scan shift simulation drives it: it
+# changes only between shift and capture, outside this mode, which the case analysis above and the
+# port's constant before it expressed. So its setup to the clock gates' SE pins, where OpenSTA can't
+# take the constant, is cut; hold from it stays timed.
+set_false_path -setup -from [get_ports scan_en]
 # Scan shift: test mode bypasses the reset synchronizer and holds the SRAM enables low
 set_case_analysis 1 [get_ports test_mode]
 

@@ -265,7 +265,8 @@ Weaknesses found in this session
   printed in every run since it was written). With ``scan_en`` at 1, each gate's test enable is a
   constant 1, and OpenSTA disables a clock gate's CLK to GCLK arcs when its enables are
   constant, as the held-open gate trial of the tenth pass showed. Shift-mode figures of flat
-  timing therefore cover the ungated registers only. Sign-off's shift mode times every register.
+  timing therefore cover the ungated registers only. Sign-off's shift mode held ``scan_en`` at its
+  port too, so it left the same registers without a clock and untimed.
 - The global-route repair's log lines were read in earlier records as distance from the repair's
   margin ("ended 3.3 ps short of its 80 ps margin"). They are slacks: with margins of 80 and
   100 ps (the second a trial from the gate-stage trial's tree, not in the run) the repair's first

@@ -90,7 +90,8 @@ average against the spine's 663 ps, 66 ps early, where the cluster's balance had
 within a few ps (it used the tile's mean of 356.5 ps from its placed tree; the routed tile reports
 384.6 ps), and the tiles' internal setup misses add up across eight instances. In shift mode,
 OpenSTA passes no clock edge through a clock gate whose enable is held at 1, so 41,559 registers
-behind gates are not timed here (sign-off times them); the shift figures are those of the rest.
+behind gates are not timed here, nor in sign-off, whose shift SDC holds ``scan_en`` at its port
+as well; the shift figures are those of the rest.
 
 Measurements (``make measure``): SLVT share 0% at both levels; tile starting utilization 53.99%
 and aspect 5.000; the seven channels between tiles 4.374 um each; tile register clock arrival

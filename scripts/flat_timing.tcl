@@ -84,34 +84,26 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # SHIFT MODE AT THE CLOCK GATES
-# The shift SDC holds scan_en at 1 at its port. From there the constant reaches the clock gates' SE
-# pins, and OpenSTA passes no rising edge through a gate whose enable is held at 1, which left every
-# register behind a gate without a clock. Here the constant is moved to the scan flops' own SE pins;
-# the gates' SE pins stay free, so each gate is timed as passing the clock, as it does with SE at 1.
-# Every SE pin that scan_en reaches belongs to a scan flop or a clock gate (the RTL uses scan_en
-# only as the gates' test enable, and scan insertion ties it to the flops' SE).
+# The shift SDC holds scan_en at 1 on the scan flops' SE pins and leaves the clock gates' SE pins
+# free, since OpenSTA passes no clock through a gate whose SE is held at 1. The constraints are
+# timed here as sign-off reads them; this reads back what they hold, and an SE pin held otherwise or a
+# register left without a clock fails the run after its summary.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set flop_enables {}
+  set flop_enables 0
   set gate_enables 0
+  set faults {}
   foreach pin [get_pins -hierarchical */SE] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $master]} {
+    set value [sta::pin_sim_logic_value $pin]
+    if {[string match SDF* $master] && $value eq "1"} {
+      incr flop_enables
+    } elseif {[string match ICG* $master] && $value ni {0 1}} {
       incr gate_enables
-    } elseif {[string match SDF* $master]} {
-      lappend flop_enables $pin
     } else {
-      error "SE pin [get_full_name $pin] of $master is neither a scan flop's nor a clock gate's"
+      lappend faults "[get_full_name $pin] ($master, $value)"
     }
   }
-  if {![llength $flop_enables] || !$gate_enables} {
-    error "shift mode: found [llength $flop_enables] scan flop and $gate_enables clock gate SE pins"
-  }
-  set_case_analysis 1 $flop_enables
-  # scan_en stays at 1 through the whole shift (the shift SDC's case analysis, and the scan shift
-  # simulation drives it so), so no path starts at it in this mode, as with the port held constant
-  set_false_path -from [get_ports scan_en]
-  puts "shift mode: scan_en held at 1 on [llength $flop_enables] scan flops' SE pins, $gate_enables clock gates' SE pins left free"
+  puts "shift mode: $sdc holds scan_en at 1 on $flop_enables scan flops' SE pins, leaves $gate_enables clock gates' SE pins free, and sets [llength $faults] other SE pins otherwise"
 }
 
 # SCAN INPUTS IN FUNCTIONAL MODE
@@ -651,6 +643,11 @@ if {$mode eq "func" && ([llength $scan_faults] || !$scan_heads)} {
 set unclocked_total [tcl::mathop::+ {*}[dict values $unclocked]]
 if {$unclocked_total} {
   error "mode $mode: $unclocked_total registers without a clock ([join [lmap {group count} $unclocked {string cat "$group $count"}] {, }]), counted in $summary"
+}
+
+# So does a shift mode whose SE pins are not held as the SDC's comment gives
+if {$mode eq "shift" && ([llength $faults] || !$flop_enables || !$gate_enables)} {
+  error "mode shift: $flop_enables scan flop SE pins held at 1 and $gate_enables clock gate SE pins free, with [llength $faults] SE pins otherwise, among them [lrange $faults 0 4]"
 }
 
 # Boundary paths fail after the summary too

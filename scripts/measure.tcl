@@ -201,7 +201,7 @@ proc rise_latencies {pin} {
 # Port registers are those whose data comes from an input port, or whose output reaches an output
 # port, through logic only; ports held by case analysis are left out. At the cluster the clock
 # pins of the tiles are reported apart.
-set clock_names {}
+set clock_names [list unclocked_registers_$mode]
 foreach corner {SS FF} {
   foreach figure {min max mean skew port_offset} {
     lappend clock_names clock_${figure}_${corner}_$mode
@@ -217,8 +217,9 @@ if {$timing && [catch {
   foreach cell [all_registers -edge_triggered -cells] {
     dict set registers [get_full_name $cell] 1
   }
-  # OpenSTA passes no rising edge through a clock gate whose enable is held at 1, so in shift mode
-  # the registers behind the gates have no clock; they are counted in the notes
+  # A register that no clock reaches is not timed at all, so none may be left: OpenSTA passes no
+  # clock through a clock gate whose SE is held at 1, which a shift SDC holding scan_en at its port
+  # does to every register behind a gate
   set latencies {}
   set unclocked 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -247,6 +248,7 @@ if {$timing && [catch {
     }
   }
 
+  figure unclocked_registers_$mode $unclocked 0 [expr {$unclocked == 0 ? "pass" : "FAIL"}]
   foreach corner {SS FF} {
     if {![dict exists $latencies $corner]} {
       error "no register clock pin has a propagated clock at $corner"

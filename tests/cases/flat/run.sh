@@ -92,4 +92,21 @@ else
   failures=$((failures + 1))
 fi
 
+# SHIFT MODE HELD AT THE PORT
+# A copy of the constraints whose shift SDC holds scan_en at its port as well: the constant reaches
+# the clock gates' SE pins and leaves the registers behind them without a clock
+mkdir -p $cases/port_held
+cp -r constraints $cases/port_held/constraints
+echo 'set_case_analysis 1 [get_ports scan_en]' >> $cases/port_held/constraints/rxe_cluster.shift.sdc
+MODE=shift SIGNOFF_TIMING=$signoff_timing FLAT_OUT=$cases/port_held FLAT_CONSTRAINTS=$cases/port_held/constraints \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $cases/port_held.log 2>&1
+status=$?
+line=$(grep -o 'mode shift: [0-9]* registers without a clock.*' $cases/port_held.log | head -1)
+if [ $status -ne 0 ] && [ -n "$line" ]; then
+  echo "ok    port_held: exit $status, ${line:0:160}"
+else
+  echo "FAIL  port_held: exit $status, no line on registers without a clock in $cases/port_held.log"
+  failures=$((failures + 1))
+fi
+
 exit $failures

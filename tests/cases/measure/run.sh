@@ -64,6 +64,17 @@ cp -r constraints $cases/clock_slew/constraints
 echo 'set_max_transition 20 -clock_path [get_clocks core_clk]' >> $cases/clock_slew/constraints/rxe_tile.func.sdc
 expect_failure clock_slew rxe_tile clock_slew_SS_func MEASURE_FINAL=$tile MEASURE_CONSTRAINTS=$cases/clock_slew/constraints
 
+# REGISTERS WITHOUT A CLOCK
+# A copy of the constraints whose shift SDCs hold scan_en at its port as well, which reaches the
+# clock gates' SE pins and leaves every register behind a gate without a clock
+mkdir -p $cases/unclocked
+cp -r constraints $cases/unclocked/constraints
+for level in rxe_tile rxe_cluster; do
+  echo 'set_case_analysis 1 [get_ports scan_en]' >> $cases/unclocked/constraints/$level.shift.sdc
+done
+expect_failure unclocked_tile rxe_tile unclocked_registers_shift MODE=shift MEASURE_FINAL=$tile MEASURE_CONSTRAINTS=$cases/unclocked/constraints
+expect_failure unclocked_cluster rxe_cluster unclocked_registers_shift MODE=shift MEASURE_FINAL=$cluster MEASURE_CONSTRAINTS=$cases/unclocked/constraints
+
 if [ $failures -ne 0 ]; then
   echo "$failures cases did not fail"
   exit 1
