@@ -28,10 +28,13 @@ if {[llength $scan_enables]} {
   set_case_analysis 1 $scan_enables
 }
 # scan_en stays at 1 through the whole of scan shift, as the scan shift simulation drives it: it
-# changes only between shift and capture, outside this mode, which the case analysis above and the
-# port's constant before it expressed. So its setup to the clock gates' SE pins, where OpenSTA can't
-# take the constant, is cut; hold from it stays timed.
-set_false_path -setup -from [get_ports scan_en]
+# changes only between shift and capture, and the test protocol leaves at least one shift period
+# between a change and the next clock edge (the integration notes, Test). So its paths to the clock
+# gates' SE pins, where OpenSTA can't take the constant, have two periods for setup; hold stays at
+# the first edge.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+# The hold check stays where it is without the multicycle setup
+set_multicycle_path -hold 1 -from [get_ports scan_en]
 # Scan shift: test mode holds the test bypasses on
 set_case_analysis 1 [get_ports test_mode]
 

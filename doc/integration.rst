@@ -62,10 +62,14 @@ Ports                                   Mode   Outside the cluster, max         
 ``scan_en``, ``test_mode``              func   held at 0
 every input and output                  shift  2,500 ps                            0
 ``rst_n``                               shift  held at 1
-``scan_en``, ``test_mode``              shift  held at 1
+``scan_en``                             shift  2,500 ps, setup over two periods     0
+``test_mode``                           shift  held at 1
 ======================================  =====  ==================================  =============
 
-In shift mode ``rst_n`` must stay high (see Test).
+In shift mode ``rst_n`` must stay high (see Test). ``scan_en`` is 1 through the whole of shift
+mode: the constraints hold the scan flops' SE pins at 1 and leave the clock gates' SE pins on
+``scan_en``, so that the gates pass the clock, and give its paths to the gates two periods for
+setup, as the protocol below leaves them (see Test).
 
 Clock
 -----
@@ -181,6 +185,12 @@ The shift protocol is:
    complement and the others return the bits as shifted in.
 4. Capture with ``scan_en`` at 0. The functional constraints time capture with ``scan_en`` and
    ``test_mode`` at 0. No constraint times a capture with ``test_mode`` at 1.
+5. Change ``scan_en`` only between shift and capture, with at least one shift period (5.000 ns)
+   before the next rising edge of ``clk``. The shift constraints time its paths to the clock
+   gates over two periods; its paths to the scan flops' SE pins are timed in neither mode. Inside
+   a tile it runs through a chain of buffers to every scan flop and clock gate, and reaches the
+   farthest clock gate 2,484 ps after the tile's pin at SS (run tile-fourteenth-pass, tile's final
+   database).
 
 ``make scan-sim`` traces every chain in the final netlists of cluster-ninth-pass and
 tile-sixth-pass and shifts 3,321 bits through each: 0 mismatches in all 16 chains. No capture
