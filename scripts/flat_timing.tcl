@@ -86,8 +86,8 @@ set_propagated_clock [all_clocks]
 # SHIFT MODE AT THE CLOCK GATES
 # The shift SDC holds scan_en at 1 on the scan flops' SE pins and leaves the clock gates' SE pins
 # free, since OpenSTA passes no clock through a gate whose SE is held at 1. The constraints are
-# timed here as sign-off reads them; this reads back what they hold, and an SE pin held otherwise or a
-# register left without a clock fails the run after its summary.
+# timed here as sign-off reads them; this reads back what they hold, and an SE pin held otherwise
+# or a register left without a clock fails the run after its summary.
 if {$mode eq "shift"} {
   set flop_enables 0
   set gate_enables 0
