@@ -440,6 +440,14 @@ foreach {corner side check} {SS max setup FF min hold} {
       }
       dict set seen "$signoff_start $signoff_end" 1
       set row [expr {$direction eq "in" ? [list $signoff_start $tile_pin $flat_end] : [list $flat_start $tile_pin $signoff_end]}]
+      # In shift mode scan_en's paths run into the tiles, whose timing views are written in
+      # functional mode with scan_en held at 0 and so carry no check at its pin: sign-off has no
+      # slack there, and flat timing alone times these paths (listed, not counted, where it meets)
+      if {![dict exists $slacks $signoff_end] && $mode eq "shift" && [string match */scan_en $tile_pin]
+          && $flat_slack >= 0.0} {
+        lappend boundary_rows [list flat $direction $check $corner {*}$row "" $flat_slack "" "not in the tile's views; covered by flat $check"]
+        continue
+      }
       if {![dict exists $slacks $signoff_end]} {
         lappend boundary_problems "$corner $check: sign-off has no $side slack at $signoff_end"
         lappend boundary_rows [list flat $direction $check $corner {*}$row "" $flat_slack "" "not in sign-off's file"]
@@ -491,10 +499,15 @@ foreach {corner check} {SS setup FF hold} {
   foreach direction {in out} {
     set compared 0
     set bounded 0
+    set unmodelled 0
     set largest ""
     foreach row $boundary_rows {
       lassign $row list row_direction line_check row_corner startpoint tile_pin endpoint signoff_slack flat_slack difference note
       if {$row_direction ne $direction || $row_corner ne $corner} {
+        continue
+      }
+      if {[string match "not in the tile's views*" $note]} {
+        incr unmodelled
         continue
       }
       if {$note ne ""} {
@@ -518,7 +531,7 @@ foreach {corner check} {SS setup FF hold} {
         incr covered_count
       }
     }
-    set counts "$compared paths compared, $bounded bounded only, $over_count over $boundary_limit ps, $covered_count over it and covered by flat hold"
+    set counts "$compared paths compared, $bounded bounded only, $over_count over $boundary_limit ps, $covered_count over it and covered by flat hold, $unmodelled not in the tile's views and covered by flat timing"
     if {$largest eq ""} {
       lappend lines [format "%-6s %-3s boundary    %-3s %-5s no path compared; %s" $mode $corner $direction $check $counts]
       continue
