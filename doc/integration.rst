@@ -194,8 +194,9 @@ The shift protocol is:
 
 ``make scan-sim`` traces every chain in the final netlists of cluster-ninth-pass and
 tile-sixth-pass and shifts 3,321 bits through each: 0 mismatches in all 16 chains. No capture
-pattern has been generated or simulated. In shift mode, with ``rst_n`` held at 1, sign-off of
-cluster-ninth-pass meets setup (+1,987.3 ps at SS) and hold (+0.7 ps at FF).
+pattern has been generated or simulated. In shift mode, with ``rst_n`` held at 1 and every
+register clocked, sign-off of cluster-seventeenth-pass meets setup (+1,914.7 ps at SS) and hold
+(+2.8 ps at FF).
 
 Power
 -----

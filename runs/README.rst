@@ -582,3 +582,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers; ECO: 1 slew buffer, repair and a new route, accepted (2 slew pins to none); sign-off: SIGNOFF FAIL, 27 pass, crossings (passes with ca030b4's entry) and levels (the tile); built again from its placement database, the same at all 12 checkpoints
      - 5,386.6 (sign-off; 31,401 cells)
      - thirteenth_pass.rst
+   * - tile-fourteenth-pass
+     - laid out at a598b87 (THREADS=10, fresh clone, new machine, empty build), up to date at 4ce3d03; sign-off at 4ce3d03
+     - tile, 128
+     - GDS, views, complete sign-off run, own checks
+     - +6.4 (sign-off, func; flow +6.4); -49.6 routed, before the ECO
+     - 0.0
+     - +13.5 (sign-off and flow)
+     - 0 (global route)
+     - 0 router markers; ECO: 10 flavour swaps and a new route, accepted; final stage: 44 R-to-L swaps, no gain, then 10 L-to-SL swaps; sign-off: SIGNOFF PASS, 27 checks, shift mode with every register clocked
+     - 4,780.2 (sign-off; 31,468 cells)
+     - fourteenth_pass.rst
+   * - cluster-seventeenth-pass
+     - ``make -j2 signoff THREADS=10`` at 6b933fc in the same clone, tile views of tile-fourteenth-pass; sign-off and own checks at 4ce3d03
+     - cluster, 128
+     - GDS, complete sign-off run, own checks
+     - +18.4 (sign-off, func; flow +18.4); -2.1 routed, before the ECO
+     - 0.0
+     - +2.8 (sign-off and flow)
+     - 0 (global route)
+     - 0 router markers; ECO: 6 flavour swaps, accepted; sign-off: SIGNOFF PASS, 29 checks, levels among them, shift mode with every register clocked
+     - 5,501.2 (sign-off; 32,100 cells)
+     - fourteenth_pass.rst
