@@ -203,7 +203,9 @@ Throughput
 ~~~~~~~~~~
 
 Each tile matches one byte a cycle. A flow switch stalls its tile 6 cycles when a swap channel
-is free. The peak workload (every byte a body byte of all 12 counters, flows switching every 64
+is free, in one case 7: when a swap started in the 12 cycles before the switch's start, an even
+number of cycles before it on the other channel or an odd number on the switch's own channel.
+The peak workload (every byte a body byte of all 12 counters, flows switching every 64
 bytes, 8 interleaved flows drawn from 512 slots; the eight flows send full beats in a fixed round,
 one beat each, and each is replaced by a flow of a new slot after its 64th byte, at a different
 beat from the others) must reach at least 6,250 stream bytes per

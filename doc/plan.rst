@@ -233,8 +233,10 @@ rules, which the RTL follows:
   or a zero write. A second clear of F therefore waits for the first one's zero write.
 - A clear of a flow that is being written back stalls the stream until the write ends, and then
   becomes a zero write.
-- A zero write takes a channel like a swap without a read: it starts under the parity rule and
+- A zero write takes a channel like a swap without a read: it starts under the phase rule and
   the rule against a restart exactly D cycles later, and writes word j at t0+D+j.
+- The phase moves to the other channel only when neither channel has an operation in flight.
+  The swap model's check of word parity fails when the phase moves with one channel busy.
 - A clear marker takes a lane entry. At the head of the lane it makes the tile load zeros
   (``ctx_clear``) without a swap channel. The 64-cycle wait limit counts markers like beats.
 - Loading F waits for any rescan report of F in the configuration slot, and a discarded beat's
@@ -255,7 +257,9 @@ The ownership model is cut down to stay under five minutes: lanes hold one item,
 modulo 2, a swap's read is one step, cancels are left out, configuration writes other than
 enable and disable are left out, and the choice of the oldest tile is left free. The swap model
 leaves out the store's zeroing after reset and per-word data; its read-after-write check stands
-in for a data check. Each model was run once with a deliberately wrong rule, and each wrong rule
+in for a data check. It lets the phase move when no operation is left in the start's cycle, where
+the RTL asks for none after the pick's cycle, two cycles earlier, so the model allows every start
+that the RTL makes. Each model was run once with a deliberately wrong rule, and each wrong rule
 gave a counterexample.
 
 Swap channels and the SRAM rule
@@ -268,11 +272,20 @@ along it.
 
 A channel reads word j of the new flow in cycle t0+j and writes word j of the old flow in cycle
 t0+j+D, with D = 6 (the SRAM, the read register and the spine register on the way in; the tile's
-``ctx_out`` register and the spine register on the way out). Channel c starts swaps only in cycles
-with t0 mod 2 = c, and never exactly D cycles after its own previous start, so a channel restarts
-after 8 cycles at the earliest. Two channels then never touch one SRAM in one cycle, and neither
-do two swaps of one channel. The store's zero writes for flow clears are scheduled by the same
-rule. An assertion on every SRAM checks at most one access a cycle.
+``ctx_out`` register and the spine register on the way out). The store's addresses and data
+paths are shared by word parity. A register, the phase, alternates between 0 and 1 every cycle,
+and channel c starts only in cycles whose phase is c (the phase rule). While any swap is in
+flight the phase alternates, so in each cycle the phase's channel has the SRAMs of even words
+and the other channel those of odd words. The phase keeps its value for one cycle when the
+dispatcher picks a tile of the other channel while no start is committed and neither channel
+has an access left after that cycle (the last start's write at t0+11 is done); that channel then
+starts two cycles later. A switch whose start falls in a cycle of the other phase therefore
+waits one cycle, and stalls its tile 7 cycles, only when a swap of either channel started in the
+12 cycles before it. A channel never starts exactly D cycles after its own previous start, so it
+restarts after 8 cycles at the earliest. Two channels then never touch one SRAM in one cycle,
+and neither do two swaps of one channel. The store's zero writes for flow clears start on the
+phase's channel. An assertion on every SRAM checks at most one access a cycle, and the store's
+assertions check that each channel touches only the SRAMs of its word parity.
 
 Dispatcher and feed rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +296,8 @@ Dispatcher and feed rules
 - A tile is idle when neither lane holds a flow. Otherwise the tile whose last beat is oldest
   wins (markers count); after reset tile 0 counts as oldest.
 - Tile t swaps on channel t mod 2, so each tile's ``ctx_in`` is a plain wire from its channel's
-  read bus. Launches go round robin over the tiles of the channel's parity. A zero write goes
+  read bus. Launches go round robin over the tiles of the phase's channel, and over the other
+  channel's tiles when none of them is ready and the phase may move (above). A zero write goes
   ahead of tile swaps, and a beat for a tile's current lane goes ahead of that tile's launch
   unless the lane is closed.
 - A launch is chosen two cycles before its first read, with a commit cycle between. The read
@@ -321,9 +335,7 @@ with TKEEP 0, the class table and the ``cv_`` output register. It requests a swa
 current lane's last byte so that the tile stalls exactly 6 cycles when a channel is free: the
 request goes out in the cycle before the serializer takes the lane's last byte from the pool, so
 that a launch picked in the next cycle reaches the feed as that byte enters C and offers it in
-t0+1, the cycle in which it would be offered without a swap. A channel starts only in cycles of
-its parity, so a switch whose pick falls in the other cycle stalls the tile 7 cycles. Each
-beat slot also keeps a flag that at most one of its bytes is left, written with the byte mask, so
+t0+1, the cycle in which it would be offered without a swap. Each beat slot also keeps a flag that at most one of its bytes is left, written with the byte mask, so
 that the slot is released without the byte select in the same cycle.
 
 Merge

@@ -15,6 +15,7 @@ const
   --   2 zero writes start in any cycle, whatever the channel's parity
   --   3 the read of a flow does not wait for a write of it in flight
   --   4 the outgoing flow and the next lane are released at the start of a swap, not at its deadline
+  --   5 a swap starts on the other channel than the phase while the phase's channel is still busy
   FAULT: 0;
 
 -- TYPES
@@ -61,7 +62,8 @@ type
 -- STATE
 
 var
-  parity: 0..1;                  -- cycle number modulo 2
+  parity: 0..1;                  -- the phase: the channel that owns the memories of even words
+  phaseMoved: boolean;           -- a start has moved the phase, for the cover below
   channel: array[ChannelId] of ChannelState;
   tile: array[TileId] of TileState;
   clearRequest: OptionalFlow;    -- store-side flow clear waiting for its zero write
@@ -109,6 +111,23 @@ begin
     (channel[c].readOperation.valid & isFlow(channel[c].readOperation.oldFlow, f))
     | (channel[c].writeOperation.valid & isFlow(channel[c].writeOperation.oldFlow, f))
   endexists;
+end;
+
+-- No operation of either channel is left, so the phase may move to the other channel
+function swapPathIdle(): boolean;
+begin
+  return forall c: ChannelId do
+    !channel[c].readOperation.valid & !channel[c].writeOperation.valid
+  endforall;
+end;
+
+-- A swap starts on the phase's channel, or on the other one when both are idle; with
+-- FAULT 5 when the other one alone is idle
+function swapChannelAllowed(c: ChannelId): boolean;
+begin
+  return c = parity
+    | swapPathIdle()
+    | (FAULT = 5 & !channel[c].readOperation.valid & !channel[c].writeOperation.valid);
 end;
 
 function channelCanStart(c: ChannelId): boolean;
@@ -165,10 +184,17 @@ begin
     if operation.valid & operation.newFlow.valid then
       access[bank(operation.newFlow.flow) + operation.age] := access[bank(operation.newFlow.flow) + operation.age] + 1;
     end;
+    -- The data paths and addresses are shared by word parity: the phase's channel has the even words
+    if operation.valid then
+      assert (operation.age % 2 = 0) = (c = parity) "a channel on the other channel's word parity";
+    end;
     operation := channel[c].writeOperation;
     if operation.valid & operation.oldFlow.valid then
       access[bank(operation.oldFlow.flow) + operation.age - D] := access[bank(operation.oldFlow.flow) + operation.age - D] + 1;
       channel[c].writeOperation.written := channel[c].writeOperation.written + 1;
+    end;
+    if operation.valid then
+      assert ((operation.age - D) % 2 = 0) = (c = parity) "a channel on the other channel's word parity";
     end;
   end;
   for s: SramId do
@@ -226,6 +252,7 @@ end;
 startstate
 begin
   parity := 0;
+  phaseMoved := false;
   for c: ChannelId do
     clearOperation(channel[c].readOperation);
     clearOperation(channel[c].writeOperation);
@@ -277,17 +304,22 @@ ruleset cancel: boolean do
   end;
 
   ruleset t: TileId do
+    ruleset c: ChannelId do
     rule "cycle with swap start"
-      (!cancel | exists c: ChannelId do deadlineChannel(c) endexists)
+      (!cancel | exists d: ChannelId do deadlineChannel(d) endexists)
       & tile[t].request.valid
-      & channelCanStart(parity)
+      & swapChannelAllowed(c)
+      & channelCanStart(c)
       & (FAULT = 3 | !writeBusy[tile[t].request.flow])
     ==>
     var
-      c: ChannelId;
       f: FlowId;
     begin
-      c := parity;
+      -- A start on the other channel moves the phase to it
+      if c != parity then
+        phaseMoved := true;
+      end;
+      parity := c;
       f := tile[t].request.flow;
       assert !writeInFlight(f) "read of a flow while a write of it is in flight";
       startOperation(c, SWAP, tile[t].request, tile[t].current);
@@ -296,6 +328,7 @@ ruleset cancel: boolean do
       undefine tile[t].request;
       tile[t].request.valid := false;
       cycle(cancel);
+    end;
     end;
   end;
 
@@ -360,3 +393,7 @@ cover "a zero write and a swap on different channels"
     channel[c].writeOperation.valid & channel[c].writeOperation.kind = ZERO_WRITE
     & channel[1 - c].writeOperation.valid & channel[1 - c].writeOperation.kind = SWAP
   endexists;
+
+cover "swaps on both channels after a start moved the phase"
+  phaseMoved
+  & forall c: ChannelId do channel[c].readOperation.valid | channel[c].writeOperation.valid endforall;

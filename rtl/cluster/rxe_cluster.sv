@@ -89,6 +89,7 @@ module rxe_cluster (
   logic [7:0]          start_tile;
   logic                start_zero;
   logic [1:0]          can_start;
+  logic [1:0]          channel_quiet;
   logic [1:0]          pending_valid;
   logic [1:0][8:0]     pending_flow;
   logic [1:0]          writing_valid;
@@ -269,6 +270,7 @@ module rxe_cluster (
     .start_tile       (start_tile),
     .start_zero       (start_zero),
     .can_start        (can_start),
+    .channel_quiet    (channel_quiet),
     .pending_valid    (pending_valid),
     .pending_flow     (pending_flow),
     .writing_valid    (writing_valid),
@@ -298,6 +300,7 @@ module rxe_cluster (
       .start_tile       (start_tile),
       .start_zero       (start_zero),
       .can_start        (can_start[c]),
+      .quiet            (channel_quiet[c]),
       .swap_confirm     (swap_confirm),
       .swap_cancel      (swap_cancel),
       .pending_valid    (pending_valid[c]),

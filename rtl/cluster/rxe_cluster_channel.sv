@@ -12,6 +12,7 @@ module rxe_cluster_channel (
   input  logic [7:0]  start_tile,
   input  logic        start_zero,
   output logic        can_start,
+  output logic        quiet,          // no access of the last start after this cycle
 
   // SWAP OUTCOME FROM THE FEEDS
   input  logic [7:0]  swap_confirm,
@@ -63,6 +64,9 @@ module rxe_cluster_channel (
   end
 
   assign can_start = step >= 4'd6;
+
+  // The last access of a start is its write at step 11.
+  assign quiet = step >= 4'd11;
 
   // READ SEQUENCE
   assign first_read_select = start_read ? (start_read_flow[0] ? FIRST_WORD_ODD : FIRST_WORD_EVEN) : 12'd0;

@@ -50,11 +50,12 @@ module rxe_cluster_dispatch (
   output logic [7:0]        start_tile,
   output logic              start_zero,
   input  logic [1:0]        can_start,
+  input  logic [1:0]        channel_quiet,   // no access of a channel's last start after this cycle
   input  logic [1:0]        pending_valid,
   input  logic [1:0][8:0]   pending_flow,
   input  logic [1:0]        writing_valid,
   input  logic [1:0][8:0]   writing_flow,
-  output logic              phase,           // parity of the current cycle
+  output logic              phase,           // channel that owns the memories of even words
 
   // REPORT PATHS
   input  logic [7:0]        rpt_empty,
@@ -156,8 +157,13 @@ module rxe_cluster_dispatch (
   logic                 zero_launch;
   logic                 channel;
   logic                 channel_free;
+  logic                 quiet;
+  logic                 turn;
   logic [7:0]           normal_want;
   logic [7:0]           evict_want;
+  logic [7:0]           ready_want;
+  logic [7:0]           phase_want;
+  logic [7:0]           other_want;
   logic [7:0]           want;
   logic [7:0]           want_above;
   logic [7:0]           above_last;
@@ -333,23 +339,32 @@ module rxe_cluster_dispatch (
 
   // LAUNCH CHOICE
   // A launch is chosen two cycles before its first read (t0) and committed in
-  // the cycle between. Channel c starts only in cycles of parity c, so the
-  // channel chosen now is the one of the current parity. Tile t swaps only on
-  // channel t mod 2, whose read bus is wired to it. A zero write for a flow
-  // clear goes before the tiles' swaps.
-  assign channel = phase;
-  assign channel_free = channel ? can_start[1] : can_start[0];
-  assign zero_launch = zero_request & channel_free;
-
+  // the cycle between. Channel c starts only in cycles whose phase is c, so
+  // the channel chosen now is the current phase. The phase alternates every
+  // cycle, and keeps its value for one cycle when a tile of the other channel
+  // is picked while neither channel has an access left after this cycle and no
+  // start is committed: that tile's channel then starts at t0, and a switch
+  // stalls its tile 6 cycles whichever cycle its feed becomes ready in. Tile t
+  // swaps only on channel t mod 2, whose read bus is wired to it. A zero write
+  // for a flow clear goes before the tiles' swaps, on the current phase.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
       normal_want[t] = lane_valid[t][~head[t]] & (load_wait[t] == 8'd0)
                      & (~lane_valid[t][head[t]] | ~record_valid[t]);
       evict_want[t] = disabling[t] & lane_valid[t][head[t]] & ~lane_valid[t][~head[t]] & ~record_valid[t];
-      want[t] = (channel ? ~EVEN_TILES[t] : EVEN_TILES[t]) & swap_ready[t] & ~swap_busy[t] & ~dispatched_head[t] & ~(item & head_hit[t] & ~closed[t])
-              & (normal_want[t] | evict_want[t]);
+      ready_want[t] = swap_ready[t] & ~swap_busy[t] & ~dispatched_head[t] & ~(item & head_hit[t] & ~closed[t])
+                    & (normal_want[t] | evict_want[t]);
     end
   end
+
+  assign phase_want = ready_want & (phase ? ~EVEN_TILES : EVEN_TILES);
+  assign other_want = ready_want & (phase ? EVEN_TILES : ~EVEN_TILES);
+  assign quiet = (channel_quiet == 2'b11) & (launch_pending == 8'd0) & ~zero_pending;
+  assign turn = quiet & ~zero_request & (phase_want == 8'd0) & (other_want != 8'd0);
+  assign channel = phase ^ turn;
+  assign channel_free = (phase ? can_start[1] : can_start[0]) | turn;
+  assign zero_launch = zero_request & channel_free;
+  assign want = turn ? other_want : phase_want;
 
   always_comb begin
     above_last = 8'd0;
@@ -601,13 +616,13 @@ module rxe_cluster_dispatch (
     end
   end
 
-  // LAUNCH ORDER AND PARITY
+  // LAUNCH ORDER AND PHASE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 1'b0;
       last_launch <= 8'h80;
     end else begin
-      phase <= ~phase;
+      phase <= phase ^ ~turn;
       if (pick_any) begin
         last_launch <= pick;
       end

@@ -3,7 +3,7 @@ module rxe_cluster_store (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
-  input  logic               phase,          // parity of the current cycle
+  input  logic               phase,          // channel that owns the memories of even words
 
   // CHANNEL ACCESSES
   input  logic [1:0][11:0]   read_select,
@@ -42,7 +42,7 @@ module rxe_cluster_store (
   end
 
   // ADDRESSES BY WORD PARITY
-  // In cycle T channel T mod 2 owns the memories of even words.
+  // Channel phase owns the memories of even words, the other channel those of odd words.
   assign class_read_address[0] = phase ? read_address[1] : read_address[0];
   assign class_read_address[1] = phase ? read_address[0] : read_address[1];
   assign class_write_address[0] = init_active ? init_address : (phase ? write_address[1] : write_address[0]);
@@ -74,7 +74,7 @@ module rxe_cluster_store (
       assert ((write_select[0] & write_select[1]) == 12'd0);
       assert (((read_select[0] | read_select[1]) & (write_select[0] | write_select[1])) == 12'd0);
       assert (!(init_active && (read_select[0] | read_select[1] | write_select[0] | write_select[1]) != 12'd0));
-      // channel T mod 2 touches only memories of even words
+      // channel phase touches only memories of even words
       assert (((read_select[phase] | write_select[phase]) & ~EVEN_WORDS) == 12'd0);
       assert (((read_select[~phase] | write_select[~phase]) & EVEN_WORDS) == 12'd0);
     end

@@ -3,7 +3,7 @@ module rxe_cluster_swap_bus (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic               phase,          // parity of the current cycle
+  input  logic               phase,          // channel that owns the memories of even words
   input  logic               init_active,
 
   // STORE
@@ -21,9 +21,9 @@ module rxe_cluster_swap_bus (
   input  logic [7:0][127:0]  ctx_out
 );
 
-  // In cycle T channel T mod 2 reads and writes only memories of even words and
-  // the other channel only memories of odd words, so the data paths are shared
-  // between the channels by word parity.
+  // In each cycle the channel of the phase reads and writes only memories of
+  // even words and the other channel only memories of odd words, so the data
+  // paths are shared between the channels by word parity.
   logic [11:0]            read_last;
   logic [1:0]             capture_load;
   logic [1:0]             capture_clk;
@@ -78,9 +78,10 @@ module rxe_cluster_swap_bus (
   end
 
   // READ BUSES
-  // An even word read in cycle T belongs to channel T mod 2. It is captured at
-  // the end of T+1 and loaded into that channel's bus at the end of T+2, when
-  // the phase equals T mod 2 again.
+  // An even word read in cycle T belongs to the channel of T's phase. It is
+  // captured at the end of T+1 and loaded into that channel's bus at the end of
+  // T+2, when the phase is T's again: the phase alternates while any access is
+  // in flight.
   assign bus_from_even[0] = ~phase;
   assign bus_from_odd[0] = phase;
   assign bus_from_even[1] = phase;
@@ -105,8 +106,8 @@ module rxe_cluster_swap_bus (
 
   // WRITE COLLECTION
   // Channel c collects the old words of tiles c, c+2, c+4 and c+6. The word
-  // collected in cycle T-1 is written in T, and channel T mod 2 writes the
-  // memories of even words.
+  // collected in cycle T-1 is written in T, and the channel of T's phase writes
+  // the memories of even words.
   for (genvar t = 0; t < 8; t++) begin : g_old
     assign old_word[t] = ctx_out[t] & {128{collect_tile[t % 2][t]}};
   end

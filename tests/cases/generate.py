@@ -634,14 +634,12 @@ def switches():
     # STALL OF A FLOW SWITCH
     # One tile, so that its swap channel has no other user, and four flows in rotation, each
     # sending bursts of four full beats, with the stream always valid and m_rpt_ready at 1; one
-    # state accepts on 'q' from any offset. A switch stalls the tile 6 cycles when its channel can
-    # start, and channel 0 starts only in even cycles, so one more when the launch falls in an odd
-    # one. Without an accept every switch keeps the parity, and a rotation of 128 bytes takes
-    # 128 + 4 x 6 = 152 cycles: 842 bytes per 1,000 cycles, which 153 cycles (836) miss. With the
-    # first byte of one flow's bursts a 'q', the accept's stall cycle moves the next switch to the
-    # other parity once a rotation, and the switch after it moves back: 128 + 4 x 6 + 1 + 1 = 154
-    # cycles, 831 bytes per 1,000 cycles, which 155 cycles (825) miss. Each window is 40 rotations
-    # after 8.
+    # state accepts on 'q' from any offset. A switch stalls the tile 6 cycles when its channel is
+    # free. Without an accept a rotation of 128 bytes takes 128 + 4 x 6 = 152 cycles: 842 bytes per
+    # 1,000 cycles, which 153 cycles (836) miss. With the first byte of one flow's bursts a 'q',
+    # the accept's stall cycle moves the next switch's request a cycle later:
+    # 128 + 4 x 6 + 1 = 153 cycles, 836 bytes per 1,000 cycles, which 154 cycles (831) miss. Each
+    # window is 40 rotations after 8.
     table = ClassTable()
     table.state_class(1, b"q")
     rules = RuleImage()
@@ -651,32 +649,45 @@ def switches():
     run.disable(ALL_TILES & ~1)
     run.ready(100)
     run.wait()
-    for accepting, goal in ((False, 842), (True, 831)):
+
+    def rotations(goal, burst):
+        # 48 rotations of four flows, each sending one burst a rotation, measured after 8
         flows = run.flows(4)
         for rotation in range(48):
             if rotation == 8:
                 run.measure(True)
             for flow in flows:
-                head = b"q" if accepting and flow == flows[0] else b"a"
-                run.send(flow, head + run.text(b"abcdefgh", 31))
+                burst(flow, flows)
         run.measure(False, goal=goal)
         run.wait()
+
+    for accepting, goal in ((False, 842), (True, 836)):
+        def full_beats(flow, flows, accepting=accepting):
+            head = b"q" if accepting and flow == flows[0] else b"a"
+            run.send(flow, head + run.text(b"abcdefgh", 31))
+        rotations(goal, full_beats)
 
     # BEATS OF ONE BYTE
     # The same rotation with bursts of eight beats of one byte each: the pool of four beats holds
     # four bytes, and each flow's last beat reaches the current lane as the slot before it leaves,
     # so the feed must count an arriving beat of one byte as the lane's last byte to request the
-    # swap in time. Every switch keeps the parity, and a rotation of 32 bytes takes
-    # 4 x (8 + 6) = 56 cycles: 571 bytes per 1,000 cycles, which 57 cycles (561) miss.
-    flows = run.flows(4)
-    for rotation in range(48):
-        if rotation == 8:
-            run.measure(True)
-        for flow in flows:
-            for byte in b"a" + run.text(b"abcdefgh", 7):
-                run.traffic_beat(flow, byte | (run.random.getrandbits(56) << 8), 0x01)
-    run.measure(False, goal=571)
+    # swap in time. A rotation of 32 bytes takes 4 x (8 + 6) = 56 cycles: 571 bytes per 1,000
+    # cycles, which 57 cycles (561) miss.
+    def one_byte_beats(flow, flows):
+        for byte in b"a" + run.text(b"abcdefgh", 7):
+            run.traffic_beat(flow, byte | (run.random.getrandbits(56) << 8), 0x01)
+    rotations(571, one_byte_beats)
+
+    # BURSTS OF AN ODD LENGTH
+    # Tile 4 alone, and four flows in rotation, each sending bursts of 31 bytes: three full beats
+    # and one of seven bytes. With 31 bytes and a stall of 6 cycles between switches, starts are 37
+    # cycles apart, an odd number, so each start falls in the other phase from its channel's
+    # previous start. A rotation of 124 bytes takes 124 + 4 x 6 = 148 cycles: 837 bytes per 1,000
+    # cycles, which 149 cycles (832) miss.
+    run.enable(0x10)
+    run.disable(0x01)
     run.wait()
+    rotations(837, lambda flow, flows: run.send(flow, b"a" + run.text(b"abcdefgh", 30)))
     run.enable(ALL_TILES)
     run.write()
 
