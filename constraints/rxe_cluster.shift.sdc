@@ -31,10 +31,11 @@ if {[llength $scan_enables]} {
   set_case_analysis 1 $scan_enables
 }
 # scan_en stays at 1 through the whole of scan shift, as the scan shift simulation drives it: it
-# changes only between shift and capture, and the test protocol leaves at least two shift periods
-# between a change and the next rising clock edge (the integration notes, Test, step 5). So its
-# paths to the clock gates' SE pins, where OpenSTA can't take the constant, have two periods for
-# setup, counted from its input delay below; hold stays at the first edge.
+# changes only between shift and capture, and the test protocol leaves at least one and a half
+# shift periods (7,500 ps) between a change and the next rising clock edge (the integration notes,
+# Test, step 5): it changes at a falling edge, as every input's 2,500 ps below has it, and the next
+# rising edge is left out. So its paths to the clock gates' SE pins, where OpenSTA can't take the
+# constant, have two periods for setup; hold stays at the first edge.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 # The hold check stays where it is without the multicycle setup
 set_multicycle_path -hold 1 -from [get_ports scan_en]
@@ -52,9 +53,6 @@ set outside [at_mean_arrival shift_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-# scan_en changes at the port two shift periods before the edge that its setup is checked at, as
-# the test protocol states (the integration notes, Test, step 5): no delay lies outside
-set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

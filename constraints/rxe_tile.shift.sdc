@@ -28,10 +28,11 @@ if {[llength $scan_enables]} {
   set_case_analysis 1 $scan_enables
 }
 # scan_en stays at 1 through the whole of scan shift, as the scan shift simulation drives it: it
-# changes only between shift and capture, and the test protocol leaves at least two shift periods
-# between a change and the next rising clock edge (the integration notes, Test, step 5). So its
-# paths to the clock gates' SE pins, where OpenSTA can't take the constant, have two periods for
-# setup, counted from its input delay below; hold stays at the first edge.
+# changes only between shift and capture, and the test protocol leaves at least one and a half
+# shift periods (7,500 ps) between a change at the cluster's port and the next rising clock edge
+# (the integration notes, Test, step 5). So its paths to the clock gates' SE pins, where OpenSTA
+# can't take the constant, have two periods for setup, counted from its input delay below; hold
+# stays at the first edge.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 # The hold check stays where it is without the multicycle setup
 set_multicycle_path -hold 1 -from [get_ports scan_en]
@@ -49,8 +50,9 @@ set outside [at_mean_arrival shift_clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-# scan_en: the test protocol leaves two shift periods from its change at the cluster's port to the
-# edge (the integration notes, Test, step 5), and the cluster keeps 60% of them, 6,000 ps
-set_input_delay {*}$outside -max 6000 [get_ports scan_en]
+# scan_en: it changes at the cluster's port 2,500 ps after an edge and is due 7,500 ps later, two
+# periods after that edge (the integration notes, Test, step 5); the cluster keeps 60% of the
+# 7,500 ps, 4,500 ps, so it arrives at the tile's pin at 7,000 ps
+set_input_delay {*}$outside -max 7000 [get_ports scan_en]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -62,15 +62,15 @@ Ports                                   Mode   Outside the cluster, max         
 ``scan_en``, ``test_mode``              func   held at 0
 every input and output                  shift  2,500 ps                            0
 ``rst_n``                               shift  held at 1
-``scan_en``                             shift  0 ps, setup over two periods         0
+``scan_en``                             shift  2,500 ps, setup over two periods     0
 ``test_mode``                           shift  held at 1
 ======================================  =====  ==================================  =============
 
 In shift mode ``rst_n`` must stay high (see Test). ``scan_en`` is 1 through the whole of shift
 mode: the constraints hold the scan flops' SE pins at 1 and leave the clock gates' SE pins on
-``scan_en``, so that the gates pass the clock, and time its paths to the gates over the two shift
-periods (10.000 ns) that the protocol below leaves from a change to the next rising edge (see
-Test, step 5).
+``scan_en``, so that the gates pass the clock, and time its paths to the gates over two periods
+from the falling edge at which it changes, the 7.500 ns that the protocol below leaves from a
+change to the next rising edge (see Test, step 5).
 
 Clock
 -----
@@ -186,11 +186,11 @@ The shift protocol is:
    complement and the others return the bits as shifted in.
 4. Capture with ``scan_en`` at 0. The functional constraints time capture with ``scan_en`` and
    ``test_mode`` at 0. No constraint times a capture with ``test_mode`` at 1.
-5. Change ``scan_en`` only between shift and capture, with at least two shift periods
-   (10.000 ns) before the next rising edge of ``clk``: with ``clk`` at 5.000 ns, leave out one
-   pulse after the change. The shift constraints time its paths to the clock gates over these
-   two periods, from the change at the cluster's port; of them the cluster keeps 6,000 ps, and
-   the tile's constraints give 4,000 ps from the tile's pin. Its paths to the scan flops' SE pins
+5. Change ``scan_en`` only between shift and capture, with at least one and a half shift periods
+   (7.500 ns) before the next rising edge of ``clk``: with ``clk`` at 5.000 ns, change it at a
+   falling edge and leave out the next pulse. The shift constraints time its paths to the clock
+   gates over these 7.500 ns from the change at the cluster's port; of them the cluster keeps
+   4,500 ps, and the tile's constraints give 3,000 ps from the tile's pin. Its paths to the scan flops' SE pins
    are timed in neither mode. Inside
    a tile it runs through a chain of buffers to every scan flop and clock gate, and reaches the
    farthest clock gate 2,484 ps after the tile's pin at SS (run tile-fourteenth-pass, tile's final
