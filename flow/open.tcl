@@ -57,16 +57,27 @@ proc repair_hold {margin percent {cells HB*xp67_ASAP7_75t_*}} {
 # Hold repair undoes a buffer whose net, estimated again, slows its driver, so a miss on a path from
 # an input port can stay: s_axis_tkeep[2] to u_ingress.third_fields[14] at the cluster read -22.5 ps
 # at FF, while the input's branch had 339 ps of setup slack and the register's D 16.5 ps (run
-# cluster-tenth-pass). Such a path gets delay cells before the first gate input on it whose setup
-# slack leaves room for a cell of about 100 ps at SS above the level's setup guard.
+# cluster-tenth-pass). Such a path gets delay cells before the first cell input on it whose setup
+# slack leaves room for a cell of about 100 ps at SS above the level's setup guard. The port itself
+# is never the load: insert_buffer with a top-level port as its load pin makes the new cell drive
+# the port's net from a net that nothing drives (run cluster-eighteenth-pass: s_axis_tuser[6] and
+# s_axis_tdata[54] lost their loads, and sign-off's gate-level bench and equivalence failed).
+#
+# A level may set input_hold_margin (ps), the hold margin of paths from input ports, above its
+# hold_margin: the port budgets refer to the register nearest the mean clock arrival at every
+# corner that the session loads, and a stage loads SS and FF where sign-off times one corner a
+# session, so sign-off's reference at FF can be clocked earlier than the stage's.
 proc repair_input_hold {margin cell} {
+  if {[info exists ::input_hold_margin]} {
+    set margin [expr {max($margin, $::input_hold_margin)}]
+  }
   set setup_guard [expr {([info exists ::hold_setup_margin] ? $::hold_setup_margin : 0) + 100}]
   set delay_cells [get_lib_cells $cell]
   unset_dont_use $delay_cells
   set inserted 0
   foreach corner {FF SS} {
     set ends {}
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 20000 \
                         -endpoint_path_count 1 -slack_max $margin] {
       if {[llength [get_ports -quiet [get_full_name [get_property $path_end startpoint]]]] > 0} {
         lappend ends [get_full_name [get_property $path_end endpoint]]
@@ -84,13 +95,14 @@ proc repair_input_hold {margin cell} {
         set load {}
         foreach point [get_property $path_end points] {
           set pin [get_property $point pin]
-          if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] > $setup_guard} {
+          if {[get_property $pin direction] eq "input" && [get_property $pin is_port] == 0
+              && [get_property $pin slack_max] > $setup_guard} {
             set load $pin
             break
           }
         }
         if {$load eq ""} {
-          puts "input hold: $end [format %.1f $slack] ps at $corner, no gate input with room"
+          puts "input hold: $end [format %.1f $slack] ps at $corner, no cell input with room"
           break
         }
         puts "input hold: $end [format %.1f $slack] ps at $corner, $cell before [get_full_name $load]"
@@ -102,7 +114,7 @@ proc repair_input_hold {margin cell} {
     }
   }
   set_dont_use $delay_cells
-  puts "input hold: $inserted cells"
+  puts "input hold: $inserted cells, margin [format %.1f $margin] ps"
 }
 
 # A level may set max_wire_length (um): repair then buffers every longer wire, whether or not its

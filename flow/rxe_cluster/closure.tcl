@@ -18,6 +18,13 @@ set gate_stage_depth 2
 # TIMING REPAIR, ps
 set setup_margin 10
 set hold_margin 15
+# Hold margin of paths from input ports at the stages' repair. In run cluster-eighteenth-pass the
+# final stage read +11.6 ps of hold at FF from s_axis_tkeep[3] to u_ingress.next_fields[15], whose
+# port budget referred to a register clocked 340.0 ps after the clock's edge at FF, early arrival;
+# sign-off, which times FF in a session of its own, referred it to one at 317.1 ps and read -11.2 ps
+# (125 endpoints under 0). The 22.8 ps between the two references and the level's 15 ps margin
+# give about 40 ps.
+set input_hold_margin 40
 # Hold repair leaves a path at least this much setup slack: after the tree it put an HB4xp67 of
 # 144 ps at SS on tile 2's cv_ready path, the sign-off's worst in run cluster-third-pass
 set hold_setup_margin 40
