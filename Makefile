@@ -2,6 +2,11 @@ LEVEL ?= rxe_tile
 THREADS ?= 8
 export LEVEL THREADS
 export TMPDIR := /tmp
+# Yosys 0.69 runs opt_clean and abc on a pool of threads. In CI, synthesis of the tile aborted in its
+# CHECK pass after opt_clean ("munmap_chunk(): invalid pointer"), and in a loop of the same front end
+# here one run of four hung in opt_clean's worker pool, one thread spinning. With one thread neither
+# was seen, and both levels' netlists are the same byte for byte as with the pool.
+export YOSYS_MAX_THREADS := 1
 
 BUILD := build/$(LEVEL)
 # The cluster takes the tile as its abstract and timing models, which its stages read with the settings.

@@ -1,5 +1,7 @@
 #!/bin/sh
 set -u
+# Yosys on one thread, as the Makefile sets it, for the sign-off runs that CI starts itself
+export YOSYS_MAX_THREADS=1
 
 # STEPS
 # Each step runs in order, and the first failure ends the run
