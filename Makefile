@@ -201,11 +201,17 @@ images: place
 	openroad -python -no_splash -exit flow/images.py
 
 # FLAT TIMING AND OWN MEASUREMENTS
-# Flat timing of both levels' final netlists and SPEFs, one mode a session; both modes run before either's failure counts
+# Flat timing of both levels' final netlists and SPEFs, one mode and one corner a session, as
+# sign-off times them; every session runs before any failure counts
 flat:
-	MODE=func sta -no_init -no_splash -exit scripts/flat_timing.tcl; func=$$?; \
-	MODE=shift sta -no_init -no_splash -exit scripts/flat_timing.tcl; shift=$$?; \
-	test $$func -eq 0 -a $$shift -eq 0
+	rm -f build/flat/summary.txt
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    MODE=$$mode CORNER=$$corner sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # The boundary comparison seen to fail on sign-off figures with one slack changed and with an
 # unreadable file, and to pass on figures made equal to the last flat run's; flat timing seen to fail
