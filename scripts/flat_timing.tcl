@@ -94,26 +94,27 @@ set boundary_problems {}
 # cluster-eighteenth-pass flat timing took a register clocked 4.3 ps later at SS (shift mode) and
 # 16.5 ps later at FF (early arrival) than sign-off did, and its port paths read that much apart.
 # So this session refers them to the register that sign-off's session of the same mode and corner
-# took, read from its path reports, where "input external delay" follows that register's clock
-# pin (a path with no clock before it, as rst_n's bound, is passed over). Without it the budgets
+# took, as its slack file lists the SDC's port delays ("sdc", the command, its value and its
+# options, among them "-reference_pin" and "pins:NAME"). Without one register there, the budgets
 # stay at the SDC's own reference and the run fails after its summary.
 set references {}
-foreach report {setup hold} {
-  set path $signoff_timing/$mode/$corner/$report.rpt
-  if {![file readable $path]} {
-    continue
-  }
-  set channel [open $path]
-  set previous ""
+set tsv $signoff_timing/$mode/$corner/sta.tsv
+if {[file readable $tsv]} {
+  set channel [open $tsv]
   foreach line [split [read $channel] \n] {
-    if {[string match "*input external delay*" $line] && ![string match "---*" $previous]} {
-      if {![regexp {\s(\S+/CLK) \([^)]*\)\s*$} $previous -> pin]} {
-        lappend boundary_problems "$path: no register clock pin before its input external delay"
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "sdc" || [lindex $fields 1] ni {set_input_delay set_output_delay}} {
+      continue
+    }
+    set option [lsearch -exact $fields -reference_pin]
+    if {$option >= 0} {
+      set value [lindex $fields $option+1]
+      if {![regexp {^pins:(\S+)$} $value -> pin]} {
+        lappend boundary_problems "$tsv: cannot read the reference pin $value"
       } else {
         dict set references $pin 1
       }
     }
-    set previous $line
   }
   close $channel
 }
@@ -122,7 +123,7 @@ set sdc_text [read $channel]
 close $channel
 set calls [regexp -all -inline {\[at_mean_arrival (\S+)\]} $sdc_text]
 if {[dict size $references] != 1} {
-  lappend boundary_problems "sign-off's reports in $signoff_timing/$mode/$corner name [dict size $references] registers as the port budgets' reference ([dict keys $references]), not one"
+  lappend boundary_problems "$tsv names [dict size $references] registers as the port budgets' reference ([dict keys $references]), not one"
   read_sdc $sdc
 } elseif {[llength $calls] != 2} {
   lappend boundary_problems "$sdc does not take its port budgets' reference from at_mean_arrival once"
