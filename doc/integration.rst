@@ -194,13 +194,14 @@ The shift protocol is:
    are timed in neither mode. Inside
    a tile it runs through a chain of buffers to every scan flop and clock gate, and reaches the
    farthest clock gate 2,484 ps after the tile's pin at SS (run tile-fourteenth-pass, tile's final
-   database).
+   database; tile-sixteenth-pass has the same netlist and parasitics). In tile-sixteenth-pass's
+   sign-off that path meets the tile's 3,000 ps with +276.9 ps at SS.
 
-``make scan-sim`` traces every chain in the final netlists of cluster-ninth-pass and
-tile-sixth-pass and shifts 3,321 bits through each: 0 mismatches in all 16 chains. No capture
+``make scan-sim`` traces every chain in the final netlists of cluster-nineteenth-pass and
+tile-sixteenth-pass and shifts 3,323 bits through each: 0 mismatches in all 16 chains. No capture
 pattern has been generated or simulated. In shift mode, with ``rst_n`` held at 1 and every
-register clocked, sign-off of cluster-seventeenth-pass meets setup (+1,914.7 ps at SS) and hold
-(+2.8 ps at FF).
+register clocked, sign-off of cluster-nineteenth-pass meets setup (+1,897.3 ps at SS) and hold
+(+2.0 ps at FF).
 
 Power
 -----

@@ -604,3 +604,47 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers; ECO: 6 flavour swaps, accepted; sign-off: SIGNOFF PASS, 29 checks, levels among them, shift mode with every register clocked
      - 5,501.2 (sign-off; 32,100 cells)
      - fourteenth_pass.rst
+   * - tile-fifteenth-pass
+     - ``make -j2 signoff THREADS=10`` at 5d81d08 (fresh clone, build folder with tile-fourteenth-pass's checkpoints); stages from the global route on built again; sign-off at 9ac1bb3
+     - tile, 128
+     - GDS, views, complete sign-off run
+     - +6.4 (sign-off, func; flow +6.4); -49.6 routed, before the ECO
+     - 0.0
+     - +13.5 (sign-off and flow)
+     - 0 (global route)
+     - 0 router markers; final netlist, SPEF and GDS the same byte for byte as tile-fourteenth-pass; sign-off: SIGNOFF PASS, 27 checks, shift setup +276.9 on ``scan_en`` within the tile's 3,000 ps
+     - 4,780.2 (sign-off; 31,468 cells)
+     - fifteenth_pass.rst
+   * - cluster-eighteenth-pass
+     - ``make -j2 signoff THREADS=10`` at 5d81d08 in the same clone, tile views of tile-fifteenth-pass; sign-off and own checks at 9ac1bb3
+     - cluster, 128
+     - GDS, complete sign-off run, own checks
+     - +15.0 (sign-off, func; flow +15.0); -16.1 routed, before the ECO
+     - 0.0
+     - -11.2 at FF (sign-off; flow +11.6, another port reference), -8.1 at TT
+     - 0 (global route)
+     - 0 router markers; ECO: 5 flavour swaps, accepted; sign-off: SIGNOFF FAIL, failed gatesim, equiv, rtl, structure and slack (the input hold repair cut ``s_axis_tuser[6]`` and ``s_axis_tdata[54]`` off their loads), ir and power not run
+     - 5,515.2 (sign-off; 32,266 cells)
+     - fifteenth_pass.rst
+   * - tile-sixteenth-pass
+     - ``make gds views LEVEL=rxe_tile THREADS=10`` at e87296e (fresh clone, build folder with tile-fifteenth-pass's checkpoints; every stage from the floorplan built again), sign-off at e87296e
+     - tile, 128
+     - GDS, views, complete sign-off run
+     - +6.4 (sign-off, func; flow +6.4); -49.6 routed, before the ECO
+     - 0.0
+     - +13.5 (sign-off and flow)
+     - 0 (global route)
+     - 0 router markers; final netlist, SPEF, GDS and views the same byte for byte as tile-fifteenth-pass; sign-off: SIGNOFF PASS, 27 checks
+     - 4,780.2 (sign-off; 31,468 cells)
+     - fifteenth_pass.rst
+   * - cluster-nineteenth-pass
+     - ``make gds LEVEL=rxe_cluster THREADS=10`` at e87296e (fresh clone, build folder with cluster-eighteenth-pass's checkpoints; every stage from the floorplan built again), tile of tile-sixteenth-pass; sign-off by hand with the Makefile's command at e87296e; own checks at 6b771b3 and ebf08d2
+     - cluster, 128
+     - GDS, complete sign-off run, own checks
+     - +13.9 (sign-off, func; flow +13.9); -15.6 routed, before the ECO
+     - 0.0
+     - +2.0 at FF (sign-off and flat timing; flow +14.2 on its own port reference)
+     - 0 (global route)
+     - 0 router markers; input hold repair: 143 + 49 delay cells, none before a port; ECO: 3 flavour swaps and 5 slew buffers, accepted; sign-off: SIGNOFF PASS, 29 checks, levels among them
+     - 5,530.3 (sign-off; 32,466 cells)
+     - fifteenth_pass.rst
