@@ -208,11 +208,11 @@ at FF where sign-off read -11.2 ps. Both differences come from the port budgets'
 timing loaded SS and FF in one session and counted the tiles' registers in the mean, so its
 reference register was clocked 4.3 ps later than sign-off's at SS (shift mode) and 16.5 ps later
 at FF. Re-run one corner a session with sign-off's reference (6b771b3) on the same netlists, the
-``scan_in`` rows came within 1 ps of sign-off, and functional hold at FF read -11.2 ps, as
-sign-off did.
+``scan_in`` rows came within 0.9 ps of sign-off (shift mode at SS), and functional hold at FF read
+-11.2 ps, as sign-off did.
 
-The mends (e87296e, 6b771b3)
-----------------------------
+The mends (e87296e, 6b771b3, ebf08d2)
+-------------------------------------
 
 The input hold repair now passes over a top-level port and takes the first cell input on the path
 (``is_port``). The cluster sets ``input_hold_margin`` to 40 ps: the level's 15 ps hold margin plus
@@ -223,14 +223,16 @@ stages) it put 123 cells, none before a port; with ``-from [all_inputs]`` in its
 timer crashed after the first insertion, so the queries filter the start points instead. The tile
 sets no input margin; its repair put no cell in either tile run.
 
-Flat timing (6b771b3) now times one corner a session, as sign-off does, and refers the port
-budgets to the register that sign-off's session of the same mode and corner took: the register
-clock pin before "input external delay" in sign-off's path reports, written into a copy of the SDC
-(``build/flat/MODE_CORNER.sdc``). A session whose sign-off reports name no single register, or
-whose SDC calls ``at_mean_arrival`` other than once, lists a problem and fails.
+Flat timing now times one corner a session, as sign-off does (6b771b3), and refers the port
+budgets to the register that sign-off's session of the same mode and corner took, written into a
+copy of the SDC (``build/flat/MODE_CORNER.sdc``). It reads that register from the ``-reference_pin``
+of the port delays that sign-off's slack file lists (ebf08d2); 6b771b3 read it from the path
+reports, which at SS in the second run held no path from a port. A session whose slack file names
+no single register, or whose SDC calls ``at_mean_arrival`` other than once, lists a problem and
+fails.
 
-CI of the commit before the run (yosys)
----------------------------------------
+CI of the last submission (yosys)
+---------------------------------
 
 The CI run on the last submission stopped at ``make place LEVEL=rxe_tile``: yosys aborted in its
 CHECK pass after ``opt_clean`` ("munmap_chunk(): invalid pointer"). Yosys 0.69 runs ``opt_clean``
