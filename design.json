@@ -63,6 +63,7 @@
       "+test=reset",
       "+test=nextlane",
       "+test=random",
+      "+test=channels",
       "+test=reset +test_mode_release"
     ]
   },

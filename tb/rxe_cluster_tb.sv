@@ -15,6 +15,7 @@ module rxe_cluster_tb;
   localparam logic [3:0] RESET = 4'd8;
   localparam logic [3:0] SEGMENT = 4'd9;
   localparam logic [3:0] LIMIT = 4'd10;
+  localparam logic [3:0] SPACING = 4'd11;
 
   // EXPECTED RECORDS
   localparam logic [3:0] EXPECT_REPORT = 4'd1;
@@ -98,6 +99,11 @@ module rxe_cluster_tb;
   int head [QUEUES];
   int tail [QUEUES];
   int flow_received [512];
+  // Report spacing in each tile: the cycle and flow of the tile's last report, and for each
+  // flow the cycles from its last report to the next report of another flow from its tile
+  longint tile_report_cycle [8];
+  int tile_report_flow [8];
+  longint flow_spacing [512];
   int expected_pointer;
   int segment_expected;
   int segment_received;
@@ -187,6 +193,11 @@ module rxe_cluster_tb;
     end
     for (int f = 0; f < 512; f++) begin
       flow_received[f] = 0;
+      flow_spacing[f] = -1;
+    end
+    for (int t = 0; t < 8; t++) begin
+      tile_report_cycle[t] = 0;
+      tile_report_flow[t] = -1;
     end
     segment_expected = 0;
     segment_received = 0;
@@ -234,6 +245,12 @@ module rxe_cluster_tb;
     segment_received++;
     if (queue != CONFIG_QUEUE) begin
       flow_received[queue]++;
+      if (tile_report_flow[tile] >= 0 && tile_report_flow[tile] != queue) begin
+        flow_spacing[tile_report_flow[tile]] = cycle - tile_report_cycle[tile];
+      end
+      tile_report_flow[tile] = queue;
+      tile_report_cycle[tile] = cycle;
+      flow_spacing[queue] = -1;
     end
     if (data[47:46] == 2'd3) begin
       fail({"report of unused kind: ", describe(data)});
@@ -494,6 +511,12 @@ module rxe_cluster_tb;
           if (flow_received[record[40:32]] < int'(record[31:0])) begin
             fail($sformatf("flow %0d: %0d reports by now, %0d came", record[40:32], record[31:0],
                            flow_received[record[40:32]]));
+          end
+        end
+        SPACING: begin
+          if (flow_spacing[record[40:32]] != longint'(record[31:0])) begin
+            fail($sformatf("flow %0d: the next report of its tile came %0d cycles after its last, expected %0d",
+                           record[40:32], flow_spacing[record[40:32]], record[31:0]));
           end
         end
         MEASURE: begin

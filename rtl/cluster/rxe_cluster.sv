@@ -89,7 +89,6 @@ module rxe_cluster (
   logic [7:0]          start_tile;
   logic                start_zero;
   logic [1:0]          can_start;
-  logic [1:0]          channel_quiet;
   logic [1:0]          pending_valid;
   logic [1:0][8:0]     pending_flow;
   logic [1:0]          writing_valid;
@@ -104,10 +103,11 @@ module rxe_cluster (
   logic [11:0][127:0]  read_data;
   logic [1:0][127:0]   read_bus;
   logic                init_active;
-  logic                phase;
   logic [1:0]          bus_load;
   logic [1:0][7:0]     collect_tile;
   logic [1:0]          collect_active;
+  logic [1:0]          hold_load;
+  logic [1:0]          write_late;
 
   // Merge
   logic                rescan_push;
@@ -270,12 +270,10 @@ module rxe_cluster (
     .start_tile       (start_tile),
     .start_zero       (start_zero),
     .can_start        (can_start),
-    .channel_quiet    (channel_quiet),
     .pending_valid    (pending_valid),
     .pending_flow     (pending_flow),
     .writing_valid    (writing_valid),
     .writing_flow     (writing_flow),
-    .phase            (phase),
     .rpt_empty        (rpt_empty),
     .slot_empty       (rpt_ready),
     .sent_valid       (sent_valid),
@@ -300,7 +298,7 @@ module rxe_cluster (
       .start_tile       (start_tile),
       .start_zero       (start_zero),
       .can_start        (can_start[c]),
-      .quiet            (channel_quiet[c]),
+      .other_start      (channel_start[1 - c]),
       .swap_confirm     (swap_confirm),
       .swap_cancel      (swap_cancel),
       .pending_valid    (pending_valid[c]),
@@ -313,7 +311,9 @@ module rxe_cluster (
       .write_address    (write_address[c]),
       .bus_load         (bus_load[c]),
       .collect_tile     (collect_tile[c]),
-      .collect_active   (collect_active[c])
+      .collect_active   (collect_active[c]),
+      .hold_load        (hold_load[c]),
+      .write_late       (write_late[c])
     );
   end
 
@@ -321,7 +321,6 @@ module rxe_cluster (
     .clk            (clk),
     .rst_n          (logic_rst_n),
     .scan_en        (scan_en),
-    .phase          (phase),
     .init_active    (init_active),
     .read_select    (read_select),
     .read_data      (read_data),
@@ -329,6 +328,8 @@ module rxe_cluster (
     .bus_load       (bus_load),
     .collect_tile   (collect_tile),
     .collect_active (collect_active),
+    .hold_load      (hold_load),
+    .write_late     (write_late),
     .read_bus       (read_bus),
     .ctx_out        (ctx_out)
   );
@@ -338,7 +339,6 @@ module rxe_cluster (
     .clk           (clk),
     .rst_n         (logic_rst_n),
     .test_mode     (test_mode),
-    .phase         (phase),
     .read_select   (read_select),
     .read_address  (read_address),
     .write_select  (write_select),

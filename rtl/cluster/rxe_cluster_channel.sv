@@ -12,7 +12,7 @@ module rxe_cluster_channel (
   input  logic [7:0]  start_tile,
   input  logic        start_zero,
   output logic        can_start,
-  output logic        quiet,          // no access of the last start after this cycle
+  input  logic        other_start,    // the other channel's start, in the same cycle
 
   // SWAP OUTCOME FROM THE FEEDS
   input  logic [7:0]  swap_confirm,
@@ -33,7 +33,9 @@ module rxe_cluster_channel (
   // DATA PATH
   output logic        bus_load,       // the channel's word reaches its read bus next cycle
   output logic [7:0]  collect_tile,   // tile whose old word is collected this cycle
-  output logic        collect_active
+  output logic        collect_active,
+  output logic        hold_load,      // the write's word moves to the hold register
+  output logic        write_late      // the write takes its words from the hold register
 );
 
   localparam logic [11:0] WORD_STEP_MASK = 12'b111110_111110;  // word 5 does not step into the other bank
@@ -49,6 +51,10 @@ module rxe_cluster_channel (
   logic [2:0]  collect_count;
   logic        outcome_confirm;
   logic        outcome_cancel;
+  logic        write_due;
+  logic        write_delay;
+  logic        write_wait;
+  logic        write_begin;
 
   // START SPACING
   // Step 0 is the cycle of the first read; the next start may come at step 8,
@@ -64,9 +70,6 @@ module rxe_cluster_channel (
   end
 
   assign can_start = step >= 4'd6;
-
-  // The last access of a start is its write at step 11.
-  assign quiet = step >= 4'd11;
 
   // READ SEQUENCE
   assign first_read_select = start_read ? (start_read_flow[0] ? FIRST_WORD_ODD : FIRST_WORD_EVEN) : 12'd0;
@@ -108,7 +111,7 @@ module rxe_cluster_channel (
     end else if (step == 4'd2 && !pending_zero) begin
       pending_valid <= pending_valid & ~outcome_cancel;
       pending_confirmed <= outcome_confirm;
-    end else if (step == 4'd5) begin
+    end else if ((step == 4'd5 && !write_delay) || write_wait) begin
       pending_valid <= 1'b0;
     end
   end
@@ -141,12 +144,36 @@ module rxe_cluster_channel (
 
   assign collect_active = collect_count != 3'd0;
 
+  // WRITE DELAY
+  // A read that the other channel starts D cycles after this channel's start
+  // reads word j in the cycle in which this channel would write word j. When
+  // the two flows lie in one bank they would meet in one SRAM, so the write
+  // waits one cycle: word j is written at step 7+j from the hold register,
+  // and the write stays pending until it begins.
+  assign write_due = (step == 4'd5) & pending_valid & pending_confirmed;
+  assign write_delay = write_due & other_start & start_read & (start_read_flow[0] == pending_flow[0]);
+  assign write_begin = (write_due & ~write_delay) | write_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_wait <= 1'b0;
+      write_late <= 1'b0;
+    end else begin
+      write_wait <= write_delay;
+      if (write_begin) begin
+        write_late <= write_wait;
+      end
+    end
+  end
+
+  assign hold_load = write_wait | (write_late & writing_valid);
+
   // WRITE SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= 12'd0;
       writing_valid <= 1'b0;
-    end else if (step == 4'd5 && pending_valid && pending_confirmed) begin
+    end else if (write_begin) begin
       write_select <= pending_flow[0] ? FIRST_WORD_ODD : FIRST_WORD_EVEN;
       writing_valid <= 1'b1;
     end else begin

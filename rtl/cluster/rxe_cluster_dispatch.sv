@@ -50,12 +50,10 @@ module rxe_cluster_dispatch (
   output logic [7:0]        start_tile,
   output logic              start_zero,
   input  logic [1:0]        can_start,
-  input  logic [1:0]        channel_quiet,   // no access of a channel's last start after this cycle
   input  logic [1:0]        pending_valid,
   input  logic [1:0][8:0]   pending_flow,
   input  logic [1:0]        writing_valid,
   input  logic [1:0][8:0]   writing_flow,
-  output logic              phase,           // channel that owns the memories of even words
 
   // REPORT PATHS
   input  logic [7:0]        rpt_empty,
@@ -70,7 +68,7 @@ module rxe_cluster_dispatch (
 );
 
   localparam logic [7:0] RESCAN_ALL = 8'd255;
-  localparam logic [7:0] EVEN_TILES = 8'b0101_0101;  // tiles on channel 0
+  localparam logic [7:0] ODD_TILES = 8'b1010_1010;   // tiles on channel 1
 
   // Owner table
   logic [8:0]           lane_flow [8][2];
@@ -156,14 +154,12 @@ module rxe_cluster_dispatch (
   logic                 zero_request;
   logic                 zero_launch;
   logic                 channel;
-  logic                 channel_free;
-  logic                 quiet;
-  logic                 turn;
+  logic                 committed;
+  logic [1:0]           channel_free;
+  logic [7:0]           free_tiles;
   logic [7:0]           normal_want;
   logic [7:0]           evict_want;
   logic [7:0]           ready_want;
-  logic [7:0]           phase_want;
-  logic [7:0]           other_want;
   logic [7:0]           want;
   logic [7:0]           want_above;
   logic [7:0]           above_last;
@@ -339,14 +335,13 @@ module rxe_cluster_dispatch (
 
   // LAUNCH CHOICE
   // A launch is chosen two cycles before its first read (t0) and committed in
-  // the cycle between. Channel c starts only in cycles whose phase is c, so
-  // the channel chosen now is the current phase. The phase alternates every
-  // cycle, and keeps its value for one cycle when a tile of the other channel
-  // is picked while neither channel has an access left after this cycle and no
-  // start is committed: that tile's channel then starts at t0, and a switch
-  // stalls its tile 6 cycles whichever cycle its feed becomes ready in. Tile t
-  // swaps only on channel t mod 2, whose read bus is wired to it. A zero write
-  // for a flow clear goes before the tiles' swaps, on the current phase.
+  // the cycle between; one launch is chosen a cycle. A channel may be chosen
+  // when its previous start is 8 cycles or more before t0 and no start of it is
+  // committed, so a switch whose channel is free starts as soon as its feed is
+  // ready, and stalls its tile 6 cycles, whatever the other channel is doing.
+  // Tile t swaps only on channel t mod 2, whose read bus is wired to it. A zero
+  // write for a flow clear goes before the tiles' swaps, on channel 0 if it is
+  // free, else on channel 1.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
       normal_want[t] = lane_valid[t][~head[t]] & (load_wait[t] == 8'd0)
@@ -357,14 +352,12 @@ module rxe_cluster_dispatch (
     end
   end
 
-  assign phase_want = ready_want & (phase ? ~EVEN_TILES : EVEN_TILES);
-  assign other_want = ready_want & (phase ? EVEN_TILES : ~EVEN_TILES);
-  assign quiet = (channel_quiet == 2'b11) & (launch_pending == 8'd0) & ~zero_pending;
-  assign turn = quiet & ~zero_request & (phase_want == 8'd0) & (other_want != 8'd0);
-  assign channel = phase ^ turn;
-  assign channel_free = (phase ? can_start[1] : can_start[0]) | turn;
-  assign zero_launch = zero_request & channel_free;
-  assign want = turn ? other_want : phase_want;
+  assign committed = (launch_pending != 8'd0) | zero_pending;
+  assign channel_free[0] = can_start[0] & ~(committed & ~pending_channel);
+  assign channel_free[1] = can_start[1] & ~(committed & pending_channel);
+  assign free_tiles = ({8{channel_free[1]}} & ODD_TILES) | ({8{channel_free[0]}} & ~ODD_TILES);
+  assign zero_launch = zero_request & (channel_free != 2'b00);
+  assign want = ready_want & free_tiles;
 
   always_comb begin
     above_last = 8'd0;
@@ -374,10 +367,11 @@ module rxe_cluster_dispatch (
   end
 
   assign want_above = want & above_last;
-  assign pick = (channel_free & ~zero_request)
+  assign pick = ~zero_request
               ? ((want_above != 8'd0) ? (want_above & (~want_above + 8'd1)) : (want & (~want + 8'd1)))
               : 8'd0;
   assign pick_any = pick != 8'd0;
+  assign channel = zero_request ? ~channel_free[0] : ((pick & ODD_TILES) != 8'd0);
 
   always_comb begin
     pick_next_flow = 9'd0;
@@ -616,13 +610,11 @@ module rxe_cluster_dispatch (
     end
   end
 
-  // LAUNCH ORDER AND PHASE
+  // LAUNCH ORDER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= 1'b0;
       last_launch <= 8'h80;
     end else begin
-      phase <= phase ^ ~turn;
       if (pick_any) begin
         last_launch <= pick;
       end

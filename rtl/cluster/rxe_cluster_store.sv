@@ -3,14 +3,13 @@ module rxe_cluster_store (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
-  input  logic               phase,          // channel that owns the memories of even words
 
   // CHANNEL ACCESSES
   input  logic [1:0][11:0]   read_select,
   input  logic [1:0][7:0]    read_address,
   input  logic [1:0][11:0]   write_select,
   input  logic [1:0][7:0]    write_address,
-  input  logic [1:0][127:0]  write_word,     // [0] for memories of even words, [1] for odd words
+  input  logic [1:0][127:0]  write_word,     // channel c's word for the memory that it writes
   output logic [11:0][127:0] read_data,
 
   // INITIALIZATION
@@ -18,14 +17,12 @@ module rxe_cluster_store (
   output logic               store_ready
 );
 
-  localparam logic [11:0] EVEN_WORDS = 12'b010101_010101;
-
   logic [7:0]         init_address;
-  logic [1:0][7:0]    class_read_address;
-  logic [1:0][7:0]    class_write_address;
   logic [11:0]        enable;
   logic [11:0]        write;
   logic [11:0][7:0]   address;
+  logic [5:0]         word_write_1;    // channel 1 writes word w of either bank
+  logic [5:0][127:0]  word_data;
 
   // INITIALIZATION
   // After reset every memory is written with zeros at all 256 addresses in parallel.
@@ -41,19 +38,33 @@ module rxe_cluster_store (
     end
   end
 
-  // ADDRESSES BY WORD PARITY
-  // Channel phase owns the memories of even words, the other channel those of odd words.
-  assign class_read_address[0] = phase ? read_address[1] : read_address[0];
-  assign class_read_address[1] = phase ? read_address[0] : read_address[1];
-  assign class_write_address[0] = init_active ? init_address : (phase ? write_address[1] : write_address[0]);
-  assign class_write_address[1] = init_active ? init_address : (phase ? write_address[0] : write_address[1]);
-
+  // ADDRESSES AND DATA
+  // Each memory takes the address of the channel that reads or writes it. The
+  // two memories of word w (one in each bank) share one write data path, since
+  // the channels never write one word number in the same cycle.
   assign write = write_select[0] | write_select[1] | {12{init_active}};
   assign enable = read_select[0] | read_select[1] | write;
 
+  for (genvar w = 0; w < 6; w++) begin : g_word
+    assign word_write_1[w] = write_select[1][w] | write_select[1][w + 6];
+    assign word_data[w] = word_write_1[w] ? write_word[1] : write_word[0];
+  end
+
   // MEMORIES
   for (genvar i = 0; i < 12; i++) begin : g_memory
-    assign address[i] = write[i] ? class_write_address[(i % 6) % 2] : class_read_address[(i % 6) % 2];
+    always_comb begin
+      if (init_active) begin
+        address[i] = init_address;
+      end else if (write_select[1][i]) begin
+        address[i] = write_address[1];
+      end else if (write_select[0][i]) begin
+        address[i] = write_address[0];
+      end else if (read_select[1][i]) begin
+        address[i] = read_address[1];
+      end else begin
+        address[i] = read_address[0];
+      end
+    end
 
     rxe_sram_256x128 u_memory (
       .clk        (clk),
@@ -61,7 +72,7 @@ module rxe_cluster_store (
       .enable     (enable[i]),
       .write      (write[i]),
       .address    (address[i]),
-      .write_data (write_word[(i % 6) % 2]),
+      .write_data (word_data[i % 6]),
       .read_data  (read_data[i])
     );
   end
@@ -74,9 +85,8 @@ module rxe_cluster_store (
       assert ((write_select[0] & write_select[1]) == 12'd0);
       assert (((read_select[0] | read_select[1]) & (write_select[0] | write_select[1])) == 12'd0);
       assert (!(init_active && (read_select[0] | read_select[1] | write_select[0] | write_select[1]) != 12'd0));
-      // channel phase touches only memories of even words
-      assert (((read_select[phase] | write_select[phase]) & ~EVEN_WORDS) == 12'd0);
-      assert (((read_select[~phase] | write_select[~phase]) & EVEN_WORDS) == 12'd0);
+      // one write of each word number a cycle, on its shared data path
+      assert ((word_write_1 & (write_select[0][5:0] | write_select[0][11:6])) == 6'd0);
     end
   end
 

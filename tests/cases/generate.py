@@ -29,6 +29,7 @@ MEASURE = 7
 RESET = 8
 SEGMENT = 9
 LIMIT = 10
+SPACING = 11
 
 # Stimulus fields:
 #   BEAT     [82] tdest, [81] tlast, [80:72] tuser, [71:64] tkeep, [63:0] tdata
@@ -42,6 +43,8 @@ LIMIT = 10
 #   RESET    [63:48] length in cycles, [47:16] delay in cycles, [15:8] point in the
 #            cycle where rst_n falls, in percent, [7:0] phase to wait for
 #   LIMIT    [31:0] watchdog limit in cycles
+#   SPACING  [40:32] flow, [31:0] cycles from the flow's last report to the next report of
+#            another flow from the same tile, which must be exact
 
 # EXPECTED RECORDS, type in bits [63:60]
 # A report record has the tiles enabled at its byte in [55:48] (0: any tile) and the
@@ -106,6 +109,10 @@ class Run:
     def wait(self, timeout=20000):
         # Wait until every report expected so far in this segment has arrived
         self.record(WAIT, (timeout << 32) | self.segment_reports)
+
+    def spacing(self, flow, cycles):
+        # Fail unless the flow's tile reported the next flow exactly this many cycles after it
+        self.record(SPACING, (flow << 32) | cycles)
 
     def check_flow(self, flow):
         # Fail unless every report of the flow expected so far has arrived
@@ -1323,8 +1330,63 @@ def states224():
     run.write()
 
 
+# CHANNELS
+def channels():
+    # STALL OF A SWITCH WHILE ANOTHER SWAP RUNS
+    # Two tiles enabled, so that each switch may meet a swap of the other tile. One state accepts
+    # on 'F' from any offset, so each flow reports its first byte only. A trial sends flow X of 30
+    # bytes, k idle cycles, flow U of 21 bytes, then flows V and Y of 8 bytes each, all starting
+    # with 'F'. X takes its tile's four beat entries and U three of the other tile's, so V goes to
+    # U's tile and Y to X's, and both are in the next lanes long before X and U end. Each switch
+    # stalls its tile 6 cycles and X's accept one more, so the next flow of X's tile reports
+    # 30 + 6 + 1 = 37 cycles after X, and that of U's tile 21 + 6 + 1 = 28 cycles after U. U's last
+    # byte is due k - 5 cycles after X's, so k from 6 to 24 puts U's switch 1 to 19 cycles after
+    # X's, and k from 0 to 4 puts X's switch 1 to 5 cycles after U's. At k = 5 both switches are due
+    # in one cycle, and one launch is chosen a cycle, so one of them stalls 7 cycles: k = 5 is
+    # left out. The flows return in later trials, so the offsets reported check the contexts that
+    # were written back.
+    run = Run("channels", 12)
+    rng = run.random
+    table = ClassTable()
+    table.state_class(1, b"F")
+    rules = RuleImage()
+    rules.state(NUM_STATES - 1, 1, start_any=True, accepting=True)
+    run.ready(100)
+
+    def trials(tiles, offsets, banks):
+        # banks: the lowest slot bits of X, U, V and Y
+        run.configure(rules, table, tiles=tiles)
+        run.wait()
+        pools = [[f for f in range(NUM_FLOWS) if f % 2 == bank] for bank in (0, 1)]
+        slots = [rng.sample(pools[bank], 3) for bank in banks]
+        for trial, k in enumerate(offsets):
+            x, u, v, y = (slots[i][trial % 3] for i in range(4))
+            run.send(x, b"F" + b"z" * 29)
+            run.idle(k)
+            run.send(u, b"F" + b"z" * 20)
+            run.send(v, b"F" + b"z" * 7)
+            run.send(y, b"F" + b"z" * 7)
+            run.wait()
+            run.spacing(x, 37)
+            run.spacing(u, 28)
+            run.idle(20)
+        run.disable(tiles)
+        run.wait()
+
+    # One tile on each channel. The new flows in the bank of the flows that are written back, so
+    # that at k = 11, where U's read starts D = 6 cycles after X's swap, X's write-back waits a
+    # cycle; then in the other bank.
+    offsets = [k for k in range(25) if k != 5]
+    trials(0xC0, offsets, (0, 0, 0, 0))
+    trials(0xC0, offsets, (0, 0, 1, 1))
+    # Two tiles on channel 0: U's switch 8 to 12 cycles after X's, once the channel may restart.
+    trials(0x50, range(13, 18), (0, 1, 0, 1))
+    run.enable(ALL_TILES)
+    run.write()
+
+
 RUNS = [workload, counters, switches, clears, configuration, disabled, backpressure, reset,
-        next_lane, mixed]
+        next_lane, mixed, channels]
 
 if __name__ == "__main__":
     for make in RUNS + [states224]:
