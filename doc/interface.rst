@@ -202,9 +202,10 @@ another domain exists.
 Throughput
 ~~~~~~~~~~
 
-Each tile matches one byte a cycle. A flow switch stalls its tile 6 cycles when a swap channel
-is free, in one case 7: when a swap started in the 12 cycles before the switch's start, an even
-number of cycles before it on the other channel or an odd number on the switch's own channel.
+Each tile matches one byte a cycle. A flow switch stalls its tile 6 cycles when its swap channel
+is free, that is when the channel's previous start is 8 cycles or more before the switch's
+start, whatever the other channel is doing. One swap starts a cycle, so when the switches of two
+tiles are due in one cycle, one of them stalls its tile 7 cycles.
 The peak workload (every byte a body byte of all 12 counters, flows switching every 64
 bytes, 8 interleaved flows drawn from 512 slots; the eight flows send full beats in a fixed round,
 one beat each, and each is replaced by a flow of a new slot after its 64th byte, at a different
@@ -236,6 +237,11 @@ Reports of one flow across a switch             F is loaded again only when no r
                                                 is left in its previous tile or merge slot
 Two reports in one cycle at the merge           Round robin over 8 tile slots and the
                                                 configuration slot; the order is free
+Two switches due in one cycle                   One starts a cycle later (round robin over the
+                                                tiles); its tile stalls 7 cycles
+Swap read starting 6 cycles after the other    The other channel's write-back waits one
+channel's swap, of a flow whose slot has the    cycle; the read and the switch are unchanged
+lowest bit of the flow that it writes back
 Two SRAM accesses in one cycle                  Never: the swap schedule excludes it
 ==============================================  ===========================================
 

@@ -226,17 +226,17 @@ Protocol decisions
 ~~~~~~~~~~~~~~~~~~
 
 The ownership protocol and the swap pipeline were model-checked in Murphi before the dispatcher
-RTL was settled (``make model``; 2 tiles, 3 flows, 2 channels). Writing the models fixed these
-rules, which the RTL follows:
+RTL was settled (``make model``; 2 tiles and 2 channels, 3 flows in the ownership model and 4 in
+the swap model). Writing the models fixed these rules, which the RTL follows:
 
 - A beat or a clear of flow F waits at ingress while any write of F is in flight, a write-back
   or a zero write. A second clear of F therefore waits for the first one's zero write.
 - A clear of a flow that is being written back stalls the stream until the write ends, and then
   becomes a zero write.
-- A zero write takes a channel like a swap without a read: it starts under the phase rule and
-  the rule against a restart exactly D cycles later, and writes word j at t0+D+j.
-- The phase moves to the other channel only when neither channel has an operation in flight.
-  The swap model's check of word parity fails when the phase moves with one channel busy.
+- A zero write takes a channel like a swap without a read: it starts under the restart rule and
+  writes word j at t0+D+j, or a cycle later under the write delay (below).
+- One operation starts a cycle, over both channels. A write that the write delay moves stays in
+  flight for the rule above, from the swap's start until its last word is written.
 - A clear marker takes a lane entry. At the head of the lane it makes the tile load zeros
   (``ctx_clear``) without a swap channel. The 64-cycle wait limit counts markers like beats.
 - Loading F waits for any rescan report of F in the configuration slot, and a discarded beat's
@@ -257,35 +257,47 @@ The ownership model is cut down to stay under five minutes: lanes hold one item,
 modulo 2, a swap's read is one step, cancels are left out, configuration writes other than
 enable and disable are left out, and the choice of the oldest tile is left free. The swap model
 leaves out the store's zeroing after reset and per-word data; its read-after-write check stands
-in for a data check. It lets the phase move when no operation is left in the start's cycle, where
-the RTL asks for none after the pick's cycle, two cycles earlier, so the model allows every start
-that the RTL makes. Each model was run once with a deliberately wrong rule, and each wrong rule
-gave a counterexample.
+in for a data check. Three of its flows share a bank, the fewest with which a channel's next read
+can meet its own delayed write. It lets any tile use either channel and lets zero writes and
+swaps start in either order, so it allows every start that the RTL makes. Each model was run once
+with each deliberately wrong rule, and each wrong rule gave a counterexample; in the swap model a
+restart 6 or 7 cycles after the channel's previous start, a write that never waits, and two
+starts in one cycle each put two accesses on one SRAM in one cycle.
 
 Swap channels and the SRAM rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The context store has 12 SRAMs of 256 x 128. Word w of flow f is in SRAM 6*f[0]+w at address
-f[8:1]. Each of the two swap channels has a 128-bit read bus (SRAMs to tiles) and a 128-bit
-write bus (tiles to SRAMs), registered at the middle of the spine and collected as AND-OR chains
-along it.
+f[8:1]; f[0] is the flow's bank. Each of the two swap channels has a 128-bit read bus (SRAMs to
+tiles) and a 128-bit write bus (tiles to SRAMs), registered at the middle of the spine and
+collected as AND-OR chains along it.
 
 A channel reads word j of the new flow in cycle t0+j and writes word j of the old flow in cycle
 t0+j+D, with D = 6 (the SRAM, the read register and the spine register on the way in; the tile's
-``ctx_out`` register and the spine register on the way out). The store's addresses and data
-paths are shared by word parity. A register, the phase, alternates between 0 and 1 every cycle,
-and channel c starts only in cycles whose phase is c (the phase rule). While any swap is in
-flight the phase alternates, so in each cycle the phase's channel has the SRAMs of even words
-and the other channel those of odd words. The phase keeps its value for one cycle when the
-dispatcher picks a tile of the other channel while no start is committed and neither channel
-has an access left after that cycle (the last start's write at t0+11 is done); that channel then
-starts two cycles later. A switch whose start falls in a cycle of the other phase therefore
-waits one cycle, and stalls its tile 7 cycles, only when a swap of either channel started in the
-12 cycles before it. A channel never starts exactly D cycles after its own previous start, so it
-restarts after 8 cycles at the earliest. Two channels then never touch one SRAM in one cycle,
-and neither do two swaps of one channel. The store's zero writes for flow clears start on the
-phase's channel. An assertion on every SRAM checks at most one access a cycle, and the store's
-assertions check that each channel touches only the SRAMs of its word parity.
+``ctx_out`` register and the spine register on the way out). Each SRAM takes its address from
+the channel that reads or writes it, and the two SRAMs of one word number (one in each bank)
+share one write data path. Each channel has its own read capture, read bus, write and hold
+registers.
+
+The dispatcher chooses one launch a cycle, so two channels never start in one cycle. A channel
+restarts 8 cycles after its previous start at the earliest, so it never starts exactly D cycles
+after its own previous start, nor 7 cycles after it, where its read of word j would meet its own
+delayed write of word j (below). A switch whose channel is free therefore starts in the cycle in
+which its feed is ready, whatever the other channel is doing, and stalls its tile 6 cycles.
+Two switches due in one cycle cannot both start in it: one of them starts a cycle later and
+stalls its tile 7 cycles.
+
+Two accesses in one cycle touch one word number only when a channel starts a read exactly D
+cycles after the other channel's start: its read of word j falls in the cycle of the other
+channel's write of word j. If the two flows lie in one bank they meet in one SRAM, so the earlier
+channel's write waits one cycle (the write delay) and takes its words from its hold register:
+word j is written at t0+D+1+j. The read and the switch's stall are unchanged. The moved write
+meets no other access, since the later channel's reads are one word ahead of it and the earlier
+channel starts again 8 cycles after t0 at the earliest, and it stays pending for the ownership
+rules until it begins. The store's zero writes for flow clears start on channel 0 when it may
+start, else on channel 1, and move under the write delay like write-backs. An assertion on every
+SRAM checks at most one access a cycle, and one on the write data paths checks at most one write
+of each word number a cycle.
 
 Dispatcher and feed rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,8 +308,8 @@ Dispatcher and feed rules
 - A tile is idle when neither lane holds a flow. Otherwise the tile whose last beat is oldest
   wins (markers count); after reset tile 0 counts as oldest.
 - Tile t swaps on channel t mod 2, so each tile's ``ctx_in`` is a plain wire from its channel's
-  read bus. Launches go round robin over the tiles of the phase's channel, and over the other
-  channel's tiles when none of them is ready and the phase may move (above). A zero write goes
+  read bus. One launch is chosen a cycle, round robin over the ready tiles whose channel may
+  start (above). A zero write goes
   ahead of tile swaps, and a beat for a tile's current lane goes ahead of that tile's launch
   unless the lane is closed.
 - A launch is chosen two cycles before its first read, with a commit cycle between. The read

@@ -1,21 +1,26 @@
 -- CONSTANTS
 
+-- Flows 0 to 2 stand for flow slots with f[0] = 0 and use SRAMs 0 to 5, and flow 3 uses
+-- SRAMs 6 to 11. A channel's read meets its own delayed write only with three flows in
+-- one bank: the write's flow, the other channel's read and this channel's next read.
 const
   NUM_TILES: 2;
-  NUM_FLOWS: 3;            -- flows 0 and 2 share SRAMs 0 to 5, flow 1 uses 6 to 11
+  NUM_FLOWS: 4;
   NUM_CHANNELS: 2;
   WORDS: 6;
   D: 6;                    -- cycles from the read of word j to the write of word j
+  RESTART: 8;              -- cycles from a channel's start to its next start, at least
   NUM_SRAMS: 12;
-  LAST_AGE: D + WORDS - 1;
+  LAST_AGE: D + WORDS;     -- age of the last word of a write that waits a cycle
 
   -- Deliberately wrong rules, to show that the checks catch them:
   --   0 none
   --   1 a channel may start exactly D cycles after its own previous start
-  --   2 zero writes start in any cycle, whatever the channel's parity
+  --   2 a write never waits for the other channel's read
   --   3 the read of a flow does not wait for a write of it in flight
   --   4 the outgoing flow and the next lane are released at the start of a swap, not at its deadline
-  --   5 a swap starts on the other channel than the phase while the phase's channel is still busy
+  --   5 both channels may start in one cycle
+  --   6 a channel may start D+1 cycles after its own previous start
   FAULT: 0;
 
 -- TYPES
@@ -23,10 +28,11 @@ const
 type
   FlowId: 0..NUM_FLOWS-1;
   TileId: scalarset(NUM_TILES);
-  ChannelId: 0..NUM_CHANNELS-1;
+  ChannelId: scalarset(NUM_CHANNELS);
   SramId: 0..NUM_SRAMS-1;
+  WordId: 0..WORDS-1;
   Age: 0..LAST_AGE;
-  SinceStart: 0..D+1;      -- saturates: only "exactly D" matters
+  SinceStart: 0..RESTART;  -- saturates
   WordCount: 0..WORDS;
 
   OptionalFlow: record
@@ -36,8 +42,9 @@ type
 
   OperationKind: enum { SWAP, ZERO_WRITE };
 
-  -- A swap reads its new flow in ages 0 to D-1 and writes its old flow in ages D to LAST_AGE.
-  -- A zero write takes a channel like a swap that reads nothing.
+  -- A swap reads word j of its new flow at age j and writes word j of its old flow at age
+  -- D+j, or at D+1+j when its write waits a cycle. A zero write takes a channel like a swap
+  -- that reads nothing.
   Operation: record
     valid: boolean;
     kind: OperationKind;
@@ -45,12 +52,13 @@ type
     tile: TileId;
     newFlow: OptionalFlow;
     oldFlow: OptionalFlow;
+    late: boolean;               -- the write waits a cycle
     written: WordCount;
   end;
 
   ChannelState: record
-    readOperation: Operation;    -- holds the read bus
-    writeOperation: Operation;   -- holds the write bus
+    readOperation: Operation;    -- from the start to the last read
+    writeOperation: Operation;   -- from the last read to the last write
     sinceStart: SinceStart;
   end;
 
@@ -62,8 +70,6 @@ type
 -- STATE
 
 var
-  parity: 0..1;                  -- the phase: the channel that owns the memories of even words
-  phaseMoved: boolean;           -- a start has moved the phase, for the cover below
   channel: array[ChannelId] of ChannelState;
   tile: array[TileId] of TileState;
   clearRequest: OptionalFlow;    -- store-side flow clear waiting for its zero write
@@ -78,7 +84,7 @@ end;
 
 function bank(f: FlowId): SramId;
 begin
-  return 6 * (f % 2);
+  return 6 * (f / 3);
 end;
 
 -- Until its deadline has passed a swap can still be cancelled, so its tile keeps
@@ -113,27 +119,25 @@ begin
   endexists;
 end;
 
--- No operation of either channel is left, so the phase may move to the other channel
-function swapPathIdle(): boolean;
-begin
-  return forall c: ChannelId do
-    !channel[c].readOperation.valid & !channel[c].writeOperation.valid
-  endforall;
-end;
-
--- A swap starts on the phase's channel, or on the other one when both are idle; with
--- FAULT 5 when the other one alone is idle
-function swapChannelAllowed(c: ChannelId): boolean;
-begin
-  return c = parity
-    | swapPathIdle()
-    | (FAULT = 5 & !channel[c].readOperation.valid & !channel[c].writeOperation.valid);
-end;
-
 function channelCanStart(c: ChannelId): boolean;
 begin
-  return !channel[c].readOperation.valid
-    & (FAULT = 1 | channel[c].sinceStart != D);
+  return channel[c].sinceStart >= RESTART
+    | (FAULT = 1 & channel[c].sinceStart = D)
+    | (FAULT = 6 & channel[c].sinceStart = D + 1);
+end;
+
+function swapCanStart(t: TileId; c: ChannelId): boolean;
+begin
+  return tile[t].request.valid
+    & channelCanStart(c)
+    & (FAULT = 3 | !writeBusy[tile[t].request.flow]);
+end;
+
+function zeroWriteCanStart(c: ChannelId): boolean;
+begin
+  return clearRequest.valid
+    & channelCanStart(c)
+    & !writeBusy[clearRequest.flow];
 end;
 
 -- The one operation whose deadline falls in this cycle: its old flow's last byte
@@ -144,6 +148,11 @@ begin
     & channel[c].readOperation.kind = SWAP
     & channel[c].readOperation.age = 1
     & channel[c].readOperation.oldFlow.valid;
+end;
+
+function cancelAllowed(cancel: boolean): boolean;
+begin
+  return !cancel | exists c: ChannelId do deadlineChannel(c) endexists;
 end;
 
 -- CYCLE
@@ -168,37 +177,79 @@ begin
   if oldFlow.valid then
     writeBusy[oldFlow.flow] := true;
   end;
+
+  -- A read that starts D cycles after the other channel's start would meet that channel's
+  -- first write in one SRAM when both flows are in one bank, so the write waits a cycle.
+  if FAULT != 2 & newFlow.valid then
+    for d: ChannelId do
+      if d != c
+         & channel[d].writeOperation.valid
+         & channel[d].writeOperation.age = D
+         & bank(channel[d].writeOperation.oldFlow.flow) = bank(newFlow.flow) then
+        channel[d].writeOperation.late := true;
+      end;
+    end;
+  end;
+end;
+
+procedure startSwap(t: TileId; c: ChannelId);
+begin
+  assert !writeInFlight(tile[t].request.flow) "read of a flow while a write of it is in flight";
+  startOperation(c, SWAP, tile[t].request, tile[t].current);
+  channel[c].readOperation.tile := t;
+  tile[t].current := tile[t].request;
+  undefine tile[t].request;
+  tile[t].request.valid := false;
+end;
+
+procedure startZeroWrite(c: ChannelId);
+var
+  none: OptionalFlow;
+begin
+  undefine none;
+  none.valid := false;
+  startOperation(c, ZERO_WRITE, none, clearRequest);
+  undefine clearRequest;
+  clearRequest.valid := false;
 end;
 
 procedure cycle(cancel: boolean);
 var
   access: array[SramId] of 0..2*NUM_CHANNELS;
+  wordWrites: array[WordId] of 0..NUM_CHANNELS;
   operation: Operation;
+  word: WordId;
 begin
   -- SRAM ACCESSES
   for s: SramId do
     access[s] := 0;
+  end;
+  for w: WordId do
+    wordWrites[w] := 0;
   end;
   for c: ChannelId do
     operation := channel[c].readOperation;
     if operation.valid & operation.newFlow.valid then
       access[bank(operation.newFlow.flow) + operation.age] := access[bank(operation.newFlow.flow) + operation.age] + 1;
     end;
-    -- The data paths and addresses are shared by word parity: the phase's channel has the even words
-    if operation.valid then
-      assert (operation.age % 2 = 0) = (c = parity) "a channel on the other channel's word parity";
-    end;
     operation := channel[c].writeOperation;
-    if operation.valid & operation.oldFlow.valid then
-      access[bank(operation.oldFlow.flow) + operation.age - D] := access[bank(operation.oldFlow.flow) + operation.age - D] + 1;
+    if operation.valid & (!operation.late | operation.age > D) then
+      if operation.late then
+        word := operation.age - D - 1;
+      else
+        word := operation.age - D;
+      end;
+      access[bank(operation.oldFlow.flow) + word] := access[bank(operation.oldFlow.flow) + word] + 1;
+      wordWrites[word] := wordWrites[word] + 1;
       channel[c].writeOperation.written := channel[c].writeOperation.written + 1;
-    end;
-    if operation.valid then
-      assert ((operation.age - D) % 2 = 0) = (c = parity) "a channel on the other channel's word parity";
     end;
   end;
   for s: SramId do
     assert access[s] <= 1 "two accesses to one SRAM in one cycle";
+  end;
+  -- The two SRAMs of one word number share a write data path
+  for w: WordId do
+    assert wordWrites[w] <= 1 "two writes of one word number in one cycle";
   end;
 
   -- DEADLINE
@@ -220,11 +271,8 @@ begin
   -- ADVANCE
   for c: ChannelId do
     if channel[c].writeOperation.valid then
-      if channel[c].writeOperation.age = LAST_AGE then
-        if channel[c].writeOperation.oldFlow.valid then
-          assert channel[c].writeOperation.written = WORDS "write ended early";
-          writeBusy[channel[c].writeOperation.oldFlow.flow] := false;
-        end;
+      if channel[c].writeOperation.written = WORDS then
+        writeBusy[channel[c].writeOperation.oldFlow.flow] := false;
         clearOperation(channel[c].writeOperation);
       else
         channel[c].writeOperation.age := channel[c].writeOperation.age + 1;
@@ -232,31 +280,32 @@ begin
     end;
     if channel[c].readOperation.valid then
       if channel[c].readOperation.age = D - 1 then
-        assert !channel[c].writeOperation.valid "write bus busy";
-        channel[c].writeOperation := channel[c].readOperation;
-        channel[c].writeOperation.age := D;
+        -- A swap into an empty tile has nothing to write
+        if channel[c].readOperation.oldFlow.valid then
+          assert !channel[c].writeOperation.valid "write bus busy";
+          channel[c].writeOperation := channel[c].readOperation;
+          channel[c].writeOperation.age := D;
+          channel[c].writeOperation.late := false;
+        end;
         clearOperation(channel[c].readOperation);
       else
         channel[c].readOperation.age := channel[c].readOperation.age + 1;
       end;
     end;
-    if channel[c].sinceStart < D + 1 then
+    if channel[c].sinceStart < RESTART then
       channel[c].sinceStart := channel[c].sinceStart + 1;
     end;
   end;
-  parity := 1 - parity;
 end;
 
 -- START
 
 startstate
 begin
-  parity := 0;
-  phaseMoved := false;
   for c: ChannelId do
     clearOperation(channel[c].readOperation);
     clearOperation(channel[c].writeOperation);
-    channel[c].sinceStart := D + 1;
+    channel[c].sinceStart := RESTART;
   end;
   undefine tile;
   for t: TileId do
@@ -295,59 +344,54 @@ end;
 
 -- CLOCK
 
+-- At most one start a cycle, on either channel
 ruleset cancel: boolean do
   rule "cycle without start"
-    !cancel | exists c: ChannelId do deadlineChannel(c) endexists
+    cancelAllowed(cancel)
   ==>
   begin
     cycle(cancel);
   end;
 
-  ruleset t: TileId do
-    ruleset c: ChannelId do
+  ruleset t: TileId; c: ChannelId do
     rule "cycle with swap start"
-      (!cancel | exists d: ChannelId do deadlineChannel(d) endexists)
-      & tile[t].request.valid
-      & swapChannelAllowed(c)
-      & channelCanStart(c)
-      & (FAULT = 3 | !writeBusy[tile[t].request.flow])
+      cancelAllowed(cancel) & swapCanStart(t, c)
     ==>
-    var
-      f: FlowId;
     begin
-      -- A start on the other channel moves the phase to it
-      if c != parity then
-        phaseMoved := true;
-      end;
-      parity := c;
-      f := tile[t].request.flow;
-      assert !writeInFlight(f) "read of a flow while a write of it is in flight";
-      startOperation(c, SWAP, tile[t].request, tile[t].current);
-      channel[c].readOperation.tile := t;
-      tile[t].current := tile[t].request;
-      undefine tile[t].request;
-      tile[t].request.valid := false;
+      startSwap(t, c);
       cycle(cancel);
-    end;
     end;
   end;
 
   ruleset c: ChannelId do
     rule "cycle with zero write start"
-      (!cancel | exists d: ChannelId do deadlineChannel(d) endexists)
-      & clearRequest.valid
-      & (FAULT = 2 | c = parity)
-      & channelCanStart(c)
-      & !writeBusy[clearRequest.flow]
+      cancelAllowed(cancel) & zeroWriteCanStart(c)
     ==>
-    var
-      none: OptionalFlow;
     begin
-      undefine none;
-      none.valid := false;
-      startOperation(c, ZERO_WRITE, none, clearRequest);
-      undefine clearRequest;
-      clearRequest.valid := false;
+      startZeroWrite(c);
+      cycle(cancel);
+    end;
+  end;
+
+  -- Two starts in one cycle, for FAULT 5 only
+  ruleset t: TileId; c: ChannelId; d: ChannelId do
+    rule "cycle with swap and zero write starts"
+      FAULT = 5 & c != d & cancelAllowed(cancel) & swapCanStart(t, c) & zeroWriteCanStart(d)
+    ==>
+    begin
+      startSwap(t, c);
+      startZeroWrite(d);
+      cycle(cancel);
+    end;
+  end;
+
+  ruleset t: TileId; u: TileId; c: ChannelId; d: ChannelId do
+    rule "cycle with two swap starts"
+      FAULT = 5 & t != u & c != d & cancelAllowed(cancel) & swapCanStart(t, c) & swapCanStart(u, d)
+    ==>
+    begin
+      startSwap(t, c);
+      startSwap(u, d);
       cycle(cancel);
     end;
   end;
@@ -381,7 +425,6 @@ cover "two swaps of one channel with equal f[0] in flight"
     channel[c].readOperation.valid
     & channel[c].readOperation.newFlow.valid
     & channel[c].writeOperation.valid
-    & channel[c].writeOperation.oldFlow.valid
     & bank(channel[c].readOperation.newFlow.flow) = bank(channel[c].writeOperation.oldFlow.flow)
   endexists;
 
@@ -390,10 +433,27 @@ cover "a swap waits for a write of its new flow"
 
 cover "a zero write and a swap on different channels"
   exists c: ChannelId do
-    channel[c].writeOperation.valid & channel[c].writeOperation.kind = ZERO_WRITE
-    & channel[1 - c].writeOperation.valid & channel[1 - c].writeOperation.kind = SWAP
+    exists d: ChannelId do
+      c != d
+      & channel[c].writeOperation.valid & channel[c].writeOperation.kind = ZERO_WRITE
+      & channel[d].writeOperation.valid & channel[d].writeOperation.kind = SWAP
+    endexists
   endexists;
 
-cover "swaps on both channels after a start moved the phase"
-  phaseMoved
-  & forall c: ChannelId do channel[c].readOperation.valid | channel[c].writeOperation.valid endforall;
+cover "a write waits a cycle for the other channel's read"
+  exists c: ChannelId do
+    channel[c].writeOperation.valid & channel[c].writeOperation.late
+  endexists;
+
+cover "a zero write waits a cycle for the other channel's read"
+  exists c: ChannelId do
+    channel[c].writeOperation.valid & channel[c].writeOperation.late
+    & channel[c].writeOperation.kind = ZERO_WRITE
+  endexists;
+
+cover "a channel reads the bank of its own delayed write"
+  exists c: ChannelId do
+    channel[c].writeOperation.valid & channel[c].writeOperation.late
+    & channel[c].readOperation.valid & channel[c].readOperation.newFlow.valid
+    & bank(channel[c].readOperation.newFlow.flow) = bank(channel[c].writeOperation.oldFlow.flow)
+  endexists;

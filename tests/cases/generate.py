@@ -688,9 +688,8 @@ def switches():
     # BURSTS OF AN ODD LENGTH
     # Tile 4 alone, and four flows in rotation, each sending bursts of 31 bytes: three full beats
     # and one of seven bytes. With 31 bytes and a stall of 6 cycles between switches, starts are 37
-    # cycles apart, an odd number, so each start falls in the other phase from its channel's
-    # previous start. A rotation of 124 bytes takes 124 + 4 x 6 = 148 cycles: 837 bytes per 1,000
-    # cycles, which 149 cycles (832) miss.
+    # cycles apart, an odd number. A rotation of 124 bytes takes 124 + 4 x 6 = 148 cycles: 837
+    # bytes per 1,000 cycles, which 149 cycles (832) miss.
     run.enable(0x10)
     run.disable(0x01)
     run.wait()
