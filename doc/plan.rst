@@ -362,8 +362,11 @@ Size
 The cluster's own logic synthesizes to 23,886 cells, and the routed cluster holds 33,402
 standard cells of its own, tiles, SRAMs, taps, fill and decoupling cells not counted (run
 cluster-sixth-pass). The requirements give about 14,000 instances of its own, and the first
-estimate was 4,500 flops, 7,500 logic cells and 2,500 buffers. The planned size is now about
-23,900 synthesized cells and 33,400 placed. The tables are counted as the tile's, and a cell
+estimate was 4,500 flops, 7,500 logic cells and 2,500 buffers. Each swap channel's own SRAM
+paths (capture, write and hold registers, a write data path for each word number and an address
+choice at each SRAM) took it to 25,440 synthesized cells, the swap channels 5,528 and the store
+2,947, and 34,399 placed (run cluster-twentieth-pass). The planned size is now about 25,400
+synthesized cells and 34,400 placed. The tables are counted as the tile's, and a cell
 that feeds only tile pins goes with the unit that drives it
 (``python3 scripts/cell_census.py rxe_cluster``).
 
@@ -560,7 +563,7 @@ tile size                                       about 27,000 instances (requirem
                                                 128 states the plan is 26,800 synthesized
                                                 and 31,900 placed cells (Tile, Size)
 cluster's own size                              about 14,000 instances (requirements); the
-                                                plan is 23,900 synthesized and 33,400
+                                                plan is 25,400 synthesized and 34,400
                                                 placed cells (Cluster, Size)
 tile cells (synthesized, sign-off ceiling)      54,000
 cluster's own cells (sign-off ceiling)          28,000

@@ -648,3 +648,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers; input hold repair: 143 + 49 delay cells, none before a port; ECO: 3 flavour swaps and 5 slew buffers, accepted; sign-off: SIGNOFF PASS, 29 checks, levels among them
      - 5,530.3 (sign-off; 32,466 cells)
      - fifteenth_pass.rst
+   * - tile-sixteenth-pass, signed off again
+     - the layout of tile-sixteenth-pass (e87296e), copied into the cluster's build folder; sign-off at 5841024 by hand with the Makefile's command at ``-j 4``
+     - tile, 128
+     - complete sign-off run
+     - +6.4 (sign-off, func)
+     - 0.0
+     - +13.5 (sign-off)
+     - 0 (global route)
+     - sign-off: SIGNOFF PASS, 27 checks, with 5841024's bench; 6.165 mW
+     - 4,780.2 (sign-off; 31,468 cells)
+     - sixteenth_pass.rst
+   * - cluster-twentieth-pass
+     - ``make gds LEVEL=rxe_cluster THREADS=10`` at 5841024 (fresh clone, every cluster stage built), tile of tile-sixteenth-pass; sign-off by hand with the Makefile's command at 9f5ff00; own checks at 9f5ff00
+     - cluster, 128
+     - GDS, complete sign-off run, own checks
+     - +10.7 (sign-off, func; flow +10.7); the routed database is final
+     - 0.0
+     - +4.2 at FF (sign-off and flat timing; flow +7.7 on its own reference)
+     - 0 (global route)
+     - 0 router markers; input hold repair: 141 delay cells, none before a port; ECO (125 buffers, new route, 0 markers) rejected for 2 slew pins; sign-off: SIGNOFF FAIL, 28 pass, rtl (12 dispatcher registers reported as differing, 490 not paired; cause not found)
+     - 5,950.4 (sign-off; 34,399 cells)
+     - sixteenth_pass.rst

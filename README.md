@@ -9,91 +9,86 @@ Yosys and OpenROAD flow driven by make.
 
 ![routed cluster](runs/rxe_cluster/layout.png)
 
-The routed cluster of run cluster-nineteenth-pass (commit e87296e): the eight tiles along the
+The routed cluster of run cluster-twentieth-pass (commit 5841024): the eight tiles along the
 north (grey logic in blue frames), the class-table SRAMs (orange) under each tile's east edge in
 the feed band, the store row of twelve SRAMs in six pairs along the south with the spine's logic
 between them, and the grid's M7 to M9 straps with the VDD (red) and VSS (blue) bumps.
 
-## Status: both levels SIGNOFF PASS; sizes over the requirements; no release made
+## Status: the current RTL's cluster layout fails sign-off on one check (rtl); sizes over the requirements; no release made
 
-The latest run is runs tile-sixteenth-pass and cluster-nineteenth-pass, at commit e87296e. Its
-first attempt at 5d81d08 and 9ac1bb3 (tile-fifteenth-pass, cluster-eighteenth-pass) passed at the
-tile and failed at the cluster: the flow's input hold repair had cut two input ports off their
-loads, and sign-off read a hold miss at FF from an input port that the flow did not see (its port
-reference differed). e87296e mends both, and the cluster was laid out again from its floorplan in a
-clone at e87296e that held the first attempt's checkpoints. The tile was built again from its
-synthesis at e87296e in a clone of its own; its final netlist, SPEF, GDS and views are the same
-byte for byte as tile-fifteenth-pass's, and the cluster read that tile. The cluster's sign-off was
-started by hand with the Makefile's command, and the own checks ran in its clone at 6b771b3, with `make flat` and `make flat-cases` again at
-ebf08d2 (the first flat session found no port reference in sign-off's path reports). The record,
-`runs/fifteenth_pass.rst`, says what ran where. Every figure below comes from that run unless its
-row names another. Sign-off's version is 1.6d.
+The latest runs are cluster-twentieth-pass, laid out at commit 5841024, and tile-sixteenth-pass,
+whose layout (of e87296e; the tile's RTL, constraints and flow have not changed since) was signed
+off again at 5841024. 5841024 gives each swap channel its own SRAM paths, so that a flow switch
+stalls its tile 6 cycles whatever the other channel is doing (issue of the last record's open
+items). The record, `runs/sixteenth_pass.rst`, says what ran where. Every figure below comes from
+those runs unless its row names another. Sign-off's version is 1.6d.
 
-- tile: SIGNOFF PASS, 27 checks pass. Setup +6.4 ps at SS, hold +13.5 ps at FF; shift mode
-  clocks all 5,396 registers (setup +276.9 ps at SS, on `scan_en` to a clock gate within the
-  tile's 3,000 ps of the protocol's 7.5 ns).
-- cluster: SIGNOFF PASS, 29 checks pass, levels among them. Setup +13.9 ps at SS, hold +2.0 ps
-  at FF (from the input port `s_axis_tkeep[5]`, a thin margin); shift mode clocks all 5,920 of its
-  registers (setup +1,897.3 ps at SS). The gate-level bench passes 22 of 22 on the final netlist,
-  equivalence with the synthesized netlist and the RTL passes, and the structure check finds no
-  undriven pin: the fault that failed cluster-eighteenth-pass is gone.
-- own checks: measure, ir at 1.25 times the power, scan-sim, xprop, model-check, gds-trace and
-  flat timing pass; flat timing now runs one corner a session with sign-off's port reference, and
-  agrees with sign-off's hold at FF (+2.0 ps). `make flat-cases`: 8 of 8 cases as expected (consistent tables pass at SS and FF; a changed slack, an unreadable line, a missing corner file with no reference, scan_en held at 1 in function, a 600 ps period and scan_en held at its port each fail).
-- what changed since the last recorded run (cluster-seventeenth-pass): a flow switch whose feed
-  becomes ready in a cycle of the other channel's parity now starts in that cycle when no swap is
-  in flight, so it stalls its tile 6 cycles (7 before); the test protocol gives `scan_en` 7.5 ns
-  from a change to the next rising edge (a change at a falling edge, the next pulse left out), and
-  the shift constraints of both levels time its paths to the clock gates over exactly that. The
-  flow's input hold repair never takes a port as its load, and repairs paths from input ports to
-  40 ps in the flow's timing at the cluster; flat timing runs one corner a session with sign-off's
-  port reference; yosys runs on one thread. The commits are in the record.
+- tile: SIGNOFF PASS, 27 checks pass, at 5841024 (its bench holds the new run `channels`).
+  Setup +6.4 ps at SS, hold +13.5 ps at FF; shift mode clocks all 5,396 registers (setup
+  +276.9 ps at SS, on `scan_en` to a clock gate within the tile's 3,000 ps of the protocol's
+  7.5 ns).
+- cluster: SIGNOFF FAIL, 28 checks pass and `rtl` fails: sign-off's comparison of the final
+  netlist with the RTL reports 12 registers of the dispatcher whose next states differ
+  (`u_dispatch.older[2][3]`, `[3][4]`, `[3][5]` and `u_dispatch.record_flow[1]`) and 490 more that
+  it could not pair, 502 of 5,865. Its cause was not found in this session. The gate-level bench
+  passes 24 of 24 on the synthesized and the final netlists (all 12 runs, `channels` among them),
+  and `equiv` proves the final netlist equal to the synthesized one. Setup +10.7 ps at SS, hold
+  +4.2 ps at FF (from the input port `s_axis_tkeep[1]`, a thin margin); shift mode clocks every
+  register (setup +1,890.9 ps at SS); port registers within 38.8 ps of the mean, inside the plan's
+  40 ps. The layout's ECO was rejected by its own rule (it added 2 slew pins), so the final
+  database is the routed one.
+- the last layout of both levels that passed sign-off is cluster-nineteenth-pass with
+  tile-sixteenth-pass, at e87296e: it holds the RTL before 5841024, whose switch stalls its tile
+  7 cycles in the case that 5841024 mends (`runs/fifteenth_pass.rst`).
+- own checks on cluster-twentieth-pass: measure, ir at 1.25 times the power, scan-sim, xprop,
+  model-check, gds-trace and flat timing pass (run at 9f5ff00); flat timing agrees with sign-off's
+  hold at FF (+4.2 ps).
 
-Items that stay open: the cluster's port registers, 45.3 ps from the mean against the plan's
-40 ps; the requirements' sizes (the tile 17% over its about 27,000 instances, the
-cluster's own logic 2.3 times its about 14,000), both in `signoff/pending` as the project's own rows; and a
-switch that needs its start within 12 cycles of another swap's start, in the other phase, which
-still stalls its tile 7 cycles (below). No release was made: release 1.0 (git tag `release-1.0`,
-commit ac632e7, record `runs/release_1_0.rst`) remains the last release, and it is not signed
-off; sign-off's `--release` bars were not run on this layout. Earlier runs are listed in
+Items that stay open: the cluster's `rtl` check above; the requirements' sizes (the tile 17% over
+its about 27,000 instances, the cluster's own logic 2.5 times its about 14,000), both in
+`signoff/pending` as the project's own rows; and two switches due in one cycle, one of which
+stalls its tile 7 cycles (below). No release was made: release 1.0 (git tag `release-1.0`, commit
+ac632e7, record `runs/release_1_0.rst`) remains the last release, and it is not signed off;
+sign-off's `--release` bars were not run on this layout. Earlier runs are listed in
 `runs/README.rst`.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (27 checks); cluster SIGNOFF PASS (29 checks) | signoff, tile-sixteenth-pass, cluster-nineteenth-pass |
-| core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile +6.4 ps at SS (`exit_choice[9]` to `context_bits[120]`), +122.2 ps at TT, +165.3 ps at FF; cluster +13.9 ps at SS (`u_dispatch.advanced_reg` to `u_ingress.third_fields[13]`), +142.5 ps at TT, +203.0 ps at FF | signoff, same runs |
-| hold | no negative slack | tile +25.6 ps at SS, +21.3 ps at TT, +13.5 ps at FF; cluster +30.4 ps at SS, +14.0 ps at TT, +2.0 ps at FF (`s_axis_tkeep[5]` to `u_ingress.next_fields[11]`) | same |
-| scan shift clock | 5.000 ns in shift mode, every register timed; `scan_en` within the test protocol's 7.500 ns | every register clocked (tile 5,396, cluster 5,920 of its own); setup tile +276.9 ps at SS (`scan_en` to `g_segment[6]`'s clock gate, within the tile's 3,000 ps), cluster +1,897.3 ps at SS; hold as in function | same |
-| detailed routing, drc, lvs | no marker, pass | 0 router markers at both levels; routing, drc and lvs pass at both levels; tile ECO: 10 flavour swaps and a new route (-49.6 to -10.8 ps), final stage 10 SLVT swaps (+6.4 ps); cluster ECO: 3 flavour swaps and 5 slew buffers (-15.6 to +13.9 ps) | same |
-| slew, capacitance, fanout | within the kit's limits; tile inputs within the model's 310 ps | pass at both levels (worst tile 0.282 ns, cluster 0.274 ns at SS) | signoff |
-| clock-pin slew at TT | at most 60 ps | tile 41.3 ps; cluster 41.1 ps | signoff |
-| port registers from the mean clock arrival | plan: tile 30 ps, cluster 40 ps (sign-off's bound 50 ps) | tile 27.1 ps; cluster 45.3 ps at SS, over the plan's 40 ps (sign-off's 50 ps met) | signoff |
-| cluster mean insertion | plan: at most 600 ps at SS | 552.3 ps at SS (sign-off), 551.5 ps (`make measure`); tile mean 329.7 ps | signoff, `make measure` |
-| static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.530% VDD, 0.533% VSS; cluster 1.309% VDD (at store SRAM 1), 1.503% VSS (10.5 mV, at store SRAM 0) | signoff |
-| static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.662% VDD, 0.667% VSS; cluster 1.636% VDD, 1.879% VSS; both levels at the worst tile 1.113% (VDD, tile 3) and 1.139% (VSS, tile 2), on sign-off's workload power (tile 6.180 mW, cluster 182.03 mW) | `make ir` |
-| flat timing of the whole cluster | setup and hold met in both modes at SS and FF, one corner a session, port budgets referred as in sign-off; every register clocked; the twenty worst boundary paths each way within 5 ps of sign-off | passes in both modes (run at ebf08d2): functional setup +6.4 ps at SS, +203.0 ps at FF, hold +25.6 ps at SS, +2.0 ps at FF; shift setup +1,896.4 ps at SS; 0 registers without a clock; 16 of 16 `scan_in` reach only SI pins with SE held at 0; boundary paths within 5 ps of sign-off (largest +1.8 ps into the tiles, -4.8 ps out of them in setup, -2.7 ps into them and +3.4 ps out of them in hold; `scan_in` into the tiles within 0.9 ps), and, in shift mode, 4 rows of `scan_en` into the tiles, which the tile's views do not carry, covered by flat setup (least +2,586.0 ps over the protocol's 7.5 ns) | `make flat` |
-| scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches (3,323 bits through each) | `make scan-sim` |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (27 checks, at 5841024); cluster SIGNOFF FAIL: 28 checks pass, `rtl` fails (12 dispatcher registers reported as differing from the RTL, 490 not paired; open) | signoff, tile-sixteenth-pass, cluster-twentieth-pass |
+| core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile +6.4 ps at SS (`exit_choice[9]` to `context_bits[120]`), +122.2 ps at TT, +165.3 ps at FF; cluster +10.7 ps at SS (`head_flow[5]` to `ingress_ready`), +199.1 ps at TT, +263.5 ps at FF | signoff, same runs |
+| hold | no negative slack | tile +25.6 ps at SS, +21.3 ps at TT, +13.5 ps at FF; cluster +17.8 ps at SS, +20.3 ps at TT, +4.2 ps at FF (`s_axis_tkeep[1]` to `u_ingress.next_fields[11]`) | same |
+| scan shift clock | 5.000 ns in shift mode, every register timed; `scan_en` within the test protocol's 7.500 ns | every register clocked (tile 5,396; cluster all 6,191 clock pins); setup tile +276.9 ps at SS (`scan_en` to `g_segment[6]`'s clock gate, within the tile's 3,000 ps), cluster +1,890.9 ps at SS; hold as in function | same |
+| detailed routing, drc, lvs | no marker, pass | 0 router markers at both levels; routing, drc and lvs pass at both levels; tile ECO: 10 flavour swaps and a new route (-49.6 to -10.8 ps), final stage 10 SLVT swaps (+6.4 ps); cluster: ECO (slew and hold repair, new route, 0 markers after 43 iterations) rejected by its rule for 2 new slew pins, so the routed database is final (+10.7 ps) | same |
+| slew, capacitance, fanout | within the kit's limits; tile inputs within the model's 310 ps | pass at both levels (worst tile 0.282 ns, cluster 0.312 ns at SS against 0.32) | signoff |
+| clock-pin slew at TT | at most 60 ps | tile 41.3 ps; cluster 43.4 ps | signoff |
+| port registers from the mean clock arrival | plan: tile 30 ps, cluster 40 ps (sign-off's bound 50 ps) | tile 27.1 ps; cluster 38.8 ps at SS | signoff |
+| cluster mean insertion | plan: at most 600 ps at SS | 0.55 ns at SS (sign-off, as it rounds), 549.2 ps (`make measure`); tile mean 329.7 ps | signoff, `make measure` |
+| static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.529% VDD, 0.533% VSS at 6.165 mW; cluster 1.309% VDD (at store SRAM 1), 1.510% VSS (10.6 mV, at store SRAM 0) | signoff |
+| static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.662% VDD, 0.666% VSS; cluster 1.636% VDD, 1.888% VSS; both levels at the worst tile 1.112% (VDD, tile 3) and 1.136% (VSS, tile 2), on sign-off's workload power (tile 6.165 mW, cluster 181.43 mW) | `make ir` |
+| flat timing of the whole cluster | setup and hold met in both modes at SS and FF, one corner a session, port budgets referred as in sign-off; every register clocked; the twenty worst boundary paths each way within 5 ps of sign-off | passes in both modes: functional setup +6.4 ps at SS, +210.3 ps at FF, hold +17.8 ps at SS, +4.2 ps at FF; shift setup +1,890.8 ps at SS; 0 registers without a clock; 16 of 16 `scan_in` reach only SI pins with SE held at 0; boundary paths within 5 ps of sign-off (largest +1.8 ps into the tiles and -2.2 ps out of them in setup, -2.8 ps into them and +3.6 ps out of them in hold), and, in shift mode, 4 rows of `scan_en` into the tiles, which the tile's views do not carry, covered by flat timing | `make flat` |
+| scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches (3,340 bits through each) | `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes: tile and cluster, RTL and final netlists | `make xprop` |
 | tile timing model against the routed tile | within 5 ps | passes: largest difference 2.1 ps at SS, 1.7 ps at TT, 1.4 ps at FF | `make model-check` |
-| flow switch stall | 6 cycles with a swap channel free | 6 cycles in one-tile rotations of four flows: 32-byte bursts, 152 cycles a rotation (842 bytes per 1,000 cycles); with one accepting byte a rotation, 153 (836; 154 before 6eeb259); 31-byte bursts on tile 4, 148 (837; 152 before 6eeb259, 7 a switch); one-byte beats, 56 cycles for 32 bytes. A switch that needs its start within 12 cycles of another swap's start, in the other phase, stalls 7 (open) | bench `switches`, sign-off of cluster-nineteenth-pass |
-| stream throughput, peak workload | at least 6,250 bytes per 1,000 cycles | 7,066 (7,096 before 6eeb259) | bench `workload`, same run |
+| flow switch stall | 6 cycles with a swap channel free | 6 cycles: with one tile on each channel and their switches 1 to 19 cycles apart, 96 switches (run `channels`: the next flow of a tile reports 37 cycles after a 30-byte flow and 28 after a 21-byte one; 32 of its 106 checks missed by a cycle before 5841024), and with two tiles on one channel 8 to 12 cycles apart, 10 switches; one-tile rotations of four flows: 32-byte bursts, 152 cycles a rotation (842 bytes per 1,000 cycles); with one accepting byte a rotation, 153 (836); 31-byte bursts on tile 4, 148 (837); one-byte beats, 56 cycles for 32 bytes. Two switches due in one cycle: one stalls 7 (open) | bench `channels` and `switches`, sign-off of cluster-twentieth-pass |
+| stream throughput, peak workload | at least 6,250 bytes per 1,000 cycles | 7,094 (7,066 before 5841024) | bench `workload`, same run |
 | states from 128 up | 128 to 224 states | the bench at 224 states passes its case (states 215 to 223, counter 11, image of 72 words) | `make bench-states` (CI) |
 | bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels (tile 90% of mutants over all modules and in control logic; cluster 100% over all modules and 90% in control logic) | signoff |
-| gate-level bench | pass from random starts | tile 22 of 22; cluster 22 of 22 | signoff |
+| gate-level bench | pass from random starts | tile 22 of 22; cluster 24 of 24 (the new run `channels` among them) | signoff |
 | tile size | about 27,000 instances | missed: 31,468 placed standard cells, 17% over (26,774 synthesized); listed in `signoff/pending` | tile-sixteenth-pass |
-| cluster's own size | about 14,000 instances | missed: 32,466 placed standard cells, 2.3 times (24,189 synthesized); listed in `signoff/pending` | cluster-nineteenth-pass |
-| cluster's own synthesized cells | sign-off's ceiling: at most 28,000 | 24,189 | signoff |
-| outline | tile 7,970 to 8,130 um2, cluster 125,800 to 128,300 um2 | tile 8,048.9 um2; cluster 127,059.2 um2 | signoff goals |
+| cluster's own size | about 14,000 instances | missed: 34,399 placed standard cells, 2.5 times (25,440 synthesized); listed in `signoff/pending` | cluster-twentieth-pass |
+| cluster's own synthesized cells | sign-off's ceiling: at most 28,000 | 25,440 | signoff |
+| outline | tile 7,970 to 8,130 um2, cluster 125,800 to 128,300 um2 | tile 8,048.9 um2; cluster 127,060 um2 | signoff goals |
 | tile aspect, starting utilization | 4.75 to 5.25; 54% | 5.00; 54.03% | `make measure` |
 | channels between tiles | at most 10 um | 4.374 um, all seven | `make measure` |
 | SLVT share of instances | at most 32% at each level | tile 0.03% (10 SLVT cells), cluster 0% | `make measure` |
-| Murphi models, offset-wrap proof | pass | pass (888,554 and 146,708 states; 9 assertions proved); the swap model's fault 5, a phase moved with one channel busy, fails its word-parity check | `make model` (run at 6eeb259), `make formal` (in CI) |
+| Murphi models, offset-wrap proof | pass | pass (ownership model 888,554 states, swap model 979,646; 9 assertions proved); the swap model's faults 2 (no write delay), 5 (two starts in one cycle) and 6 (a restart after 7 cycles) each fail with two accesses to one SRAM in one cycle | `make model` (run at 9f5ff00), `make formal` (in CI) |
 
 What is closed: the specification, interfaces and review table (with the closure findings C1 to
 C6); the full-size RTL at both levels with its bench, reference model, coverage and mutants, and
 the bench at 224 states; the gate-level bench; the protocol models and the offset proof; both
 levels placed on designed floorplans with the planned clock trunks, routed to no router marker,
-with GDS and SIGNOFF PASS at both levels in both modes, shift mode with every register clocked;
+with GDS; SIGNOFF PASS at both levels in both modes, shift mode with every register clocked, for
+the layout of e87296e (cluster-nineteenth-pass), and at the tile for the current RTL;
 tile models that time the boundary as flat timing does; flat timing that passes in both modes; the
 project's own checks, each seen to fail on a bad input; the hand-off (`make handoff`, last made
 from release 1.0), the grid plan (`doc/grid.rst`) and the integration notes
@@ -104,35 +99,34 @@ What is open:
 
 - the tile's size: 31,468 placed standard cells against the requirements' about 27,000, 17% over
   (row `tile_placed_instances` in `signoff/pending`); the requirements accept no fewer states;
-- the cluster's own size: 32,466 placed standard cells (24,189 synthesized) against the
+- the cluster's layout of the current RTL (cluster-twentieth-pass, 5841024) fails sign-off's `rtl`
+  check: 12 registers of the dispatcher are reported as differing from the RTL
+  (`u_dispatch.older[2][3]`, `[3][4]`, `[3][5]`, `u_dispatch.record_flow[1]`) and 490 as not paired.
+  The cause was not found in this session; the gate-level bench passes on both netlists and
+  `equiv` passes against the synthesized netlist, which does not settle it. Sign-off's notes advise
+  flip-flops that keep their RTL names: the flow's flops of two-dimensional arrays take flattened
+  indices (`u_dispatch.lane_flow[0][12]_reg` for `lane_flow[0][1][3]`), which sign-off must pair by
+  structure, and that is where to look first;
+- the cluster's own size: 34,399 placed standard cells (25,440 synthesized) against the
   requirements' about 14,000 (row `cluster_own_cells` in `signoff/pending`); sign-off's ceiling of
   28,000 synthesized cells is met, which is not the requirement;
-- a switch that needs its start in the other phase within 12 cycles of another swap's start: the
-  store's addresses and data paths are shared by word parity, so the phase can move to the other
-  channel only when no swap is in flight, and such a switch waits a cycle and stalls its tile 7
-  cycles (the interface specification, Throughput, and the plan, Swap channels, state the case).
-  With one tile and bursts of 7 bytes or more it does not arise; with tiles on both channels it
-  can. Data paths of each channel's own would remove it, at an estimated 3,000 more cells (not
-  synthesized); not made;
-- the cluster's port registers: 45.3 ps from the mean clock arrival at SS against the plan's
-  40 ps (sign-off's 50 ps is met); the dispatcher's new RTL gave a new tree, and the tree stage was
-  not changed for it;
-- release 1.1: this run passes sign-off at both levels, but the cluster was laid out from a build
-  folder that held another attempt's checkpoints, its sign-off was started by hand, and the tile
-  it read was built in another clone; sign-off's `--release` bars and `make handoff` were not run
-  on it, so no release was made.
+- two switches due in one cycle: the dispatcher chooses one launch a cycle, so one of them starts
+  a cycle later and stalls its tile 7 cycles (the interface specification, Throughput and Requests
+  that meet, states the case). For new flows of one bank the two reads would meet in one SRAM; for
+  flows of different banks two launches a cycle would serve, and were not made;
+- release 1.1: not made, since the current RTL's cluster layout does not pass sign-off.
 
 Weaknesses that no check judges: the slow view carries the latest clock-to-output only, so the
 cluster's hold at SS through it is optimistic by up to 23.4 ps (16.6 ps at TT), and the fast
 view carries the earliest only, so setup at FF is optimistic by up to 13.7 ps (figures of
 tile-thirteenth-pass's views, written by the same script); flat timing covers both. The tile
 outputs' hold through the fast view read up to 7.0 ps more than flat timing while flat timing
-loaded both corners in one session; one corner a session, the largest such difference is +3.4 ps
-(cluster-nineteenth-pass). The tile's views carry
+loaded both corners in one session; one corner a session, the largest such difference is +3.6 ps
+(cluster-twentieth-pass). The tile's views carry
 no check at `scan_en`, whose paths through the tiles in shift mode only flat timing times. The
-cluster's hold at FF is +2.0 ps in sign-off and in flat timing, a thin margin: 64
-paths from input ports stayed under the flow's 40 ps input hold margin because no cell input on
-them had the setup room for a delay cell, and the least of them is the sign-off's worst. In
+cluster's hold at FF is +4.2 ps in sign-off (cluster-twentieth-pass), a thin margin: paths
+from input ports stayed under the flow's 40 ps input hold margin (68 lines of its log) because no cell input on them had
+the setup room for a delay cell, and the least of them is the sign-off's worst. In
 synthesis, yosys's `opt_share` takes the driver from two of the tile control's kept nets
 (`ready_held`, `ready_tight`), which come out as tie-low copies with no loads: the function is
 unchanged, but those nets do not hold the structure that the RTL's comment describes
@@ -147,8 +141,9 @@ for timing (their reasons are in the commit messages). Commit 1b7a608, a timing 
 tile control, was reverted by cab562a before any run used it. Commits 2eedb0e (the size package,
 so that the tiles take the cluster's size) and 69c9e94 (the feed's swap request, so that a switch
 stalls its tile 6 cycles) and 6eeb259 (the dispatcher's phase, so that a switch in either parity
-stalls its tile 6 cycles) change the RTL after the freeze for faults found in it, each with a test
-that failed before it. Any later RTL change needs a reason from a report, a review or a failing
+stalls its tile 6 cycles) and 5841024 (the channels' own SRAM paths, so that a switch stalls its
+tile 6 cycles whatever the other channel is doing) change the RTL after the freeze for faults found
+in it, each with a test that failed before it. Any later RTL change needs a reason from a report, a review or a failing
 test, written in its commit message.
 
 ## Layout of the repository
