@@ -667,6 +667,6 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0.0
      - +4.2 at FF (sign-off and flat timing; flow +7.7 on its own reference)
      - 0 (global route)
-     - 0 router markers; input hold repair: 141 delay cells, none before a port; ECO (125 buffers, new route, 0 markers) rejected for 2 slew pins; sign-off: SIGNOFF FAIL, 28 pass, rtl (12 dispatcher registers reported as differing, 490 not paired; cause not found)
+     - 0 router markers; input hold repair: 141 delay cells, none before a port; ECO (125 buffers, new route, 0 markers) rejected for 2 slew pins; sign-off: SIGNOFF FAIL, 28 pass, rtl (12 dispatcher registers reported as differing, 490 not paired; probable cause: flop names of unpacked arrays that do not follow the RTL's indices)
      - 5,950.4 (sign-off; 34,399 cells)
      - sixteenth_pass.rst

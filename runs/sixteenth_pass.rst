@@ -11,8 +11,7 @@ at 5841024, whose bench holds the new run. Every figure under a run's heading co
 unless a line names another.
 
 Result: tile-sixteenth-pass signed off again at 5841024: SIGNOFF PASS (27 checks).
-cluster-twentieth-pass: SIGNOFF FAIL, 28 checks pass and ``rtl`` fails (its cause was not found in
-this session). The own checks of cluster-twentieth-pass pass (below).
+cluster-twentieth-pass: SIGNOFF FAIL, 28 checks pass and ``rtl`` fails (its probable cause is below). The own checks of cluster-twentieth-pass pass.
 
 Changes
 -------
@@ -130,7 +129,13 @@ Cluster (cluster-twentieth-pass)
   two-dimensional arrays, whose flops the flow names with flattened indices). At
   cluster-nineteenth-pass, with the same naming, the check passed with nothing unproved. equiv (the
   final against the synthesized netlist) passes, and gatesim passes 24 of 24 on both netlists.
-  The cause was not found in this session.
+  The probable cause, read from the two synthesized netlists and not yet tested: yosys names the
+  flops of the dispatcher's unpacked arrays by 16-bit chunks of the flattened array, so that the
+  flop named ``u_dispatch.older[2][3]_reg`` holds bit 35 of ``older``, the RTL's ``older[4][3]``,
+  and sign-off pairs it by name with the RTL's ``older[2][3]``. Such names stood in the netlist of
+  cluster-nineteenth-pass too, and the chunks of ``load_wait`` changed between the runs
+  (``[0][0]`` to ``[0][63]`` then, ``[0][0]`` to ``[3][15]`` now). The mend belongs in synthesis:
+  flop names that follow the RTL's indices.
 - The rest passes: setup +10.7 ps at SS (``head_flow[5]`` to ``ingress_ready``), +199.1 ps at TT,
   +263.5 ps at FF; hold +17.8 ps at SS, +20.3 ps at TT, +4.2 ps at FF (``s_axis_tkeep[1]`` to
   ``u_ingress.next_fields[11]``); shift setup +1,890.9 ps at SS; port registers within 38.8 ps of

@@ -19,8 +19,8 @@ between them, and the grid's M7 to M9 straps with the VDD (red) and VSS (blue) b
 The latest runs are cluster-twentieth-pass, laid out at commit 5841024, and tile-sixteenth-pass,
 whose layout (of e87296e; the tile's RTL, constraints and flow have not changed since) was signed
 off again at 5841024. 5841024 gives each swap channel its own SRAM paths, so that a flow switch
-stalls its tile 6 cycles whatever the other channel is doing (issue of the last record's open
-items). The record, `runs/sixteenth_pass.rst`, says what ran where. Every figure below comes from
+stalls its tile 6 cycles whatever the other channel is doing (an open item of the last
+record). The record, `runs/sixteenth_pass.rst`, says what ran where. Every figure below comes from
 those runs unless its row names another. Sign-off's version is 1.6d.
 
 - tile: SIGNOFF PASS, 27 checks pass, at 5841024 (its bench holds the new run `channels`).
@@ -30,7 +30,8 @@ those runs unless its row names another. Sign-off's version is 1.6d.
 - cluster: SIGNOFF FAIL, 28 checks pass and `rtl` fails: sign-off's comparison of the final
   netlist with the RTL reports 12 registers of the dispatcher whose next states differ
   (`u_dispatch.older[2][3]`, `[3][4]`, `[3][5]` and `u_dispatch.record_flow[1]`) and 490 more that
-  it could not pair, 502 of 5,865. Its cause was not found in this session. The gate-level bench
+  it could not pair, 502 of 5,865; its probable cause, flop names of the dispatcher's unpacked
+  arrays that do not follow the RTL's indices, is under What is open. The gate-level bench
   passes 24 of 24 on the synthesized and the final netlists (all 12 runs, `channels` among them),
   and `equiv` proves the final netlist equal to the synthesized one. Setup +10.7 ps at SS, hold
   +4.2 ps at FF (from the input port `s_axis_tkeep[1]`, a thin margin); shift mode clocks every
@@ -102,11 +103,13 @@ What is open:
 - the cluster's layout of the current RTL (cluster-twentieth-pass, 5841024) fails sign-off's `rtl`
   check: 12 registers of the dispatcher are reported as differing from the RTL
   (`u_dispatch.older[2][3]`, `[3][4]`, `[3][5]`, `u_dispatch.record_flow[1]`) and 490 as not paired.
-  The cause was not found in this session; the gate-level bench passes on both netlists and
-  `equiv` passes against the synthesized netlist, which does not settle it. Sign-off's notes advise
-  flip-flops that keep their RTL names: the flow's flops of two-dimensional arrays take flattened
-  indices (`u_dispatch.lane_flow[0][12]_reg` for `lane_flow[0][1][3]`), which sign-off must pair by
-  structure, and that is where to look first;
+  The gate-level bench passes on both netlists and `equiv` passes against the synthesized netlist.
+  The probable cause, read from the netlists and not yet tested: the flow names the flops of the
+  dispatcher's unpacked arrays by 16-bit chunks of the flattened array, so that a flop named
+  `u_dispatch.older[2][3]_reg` holds bit 35 of `older`, which is the RTL's `older[4][3]`, and
+  sign-off pairs it by name with the RTL's `older[2][3]`. The chunks of `load_wait` also changed
+  between cluster-nineteenth-pass (`[0][0]` to `[0][63]`) and this run (`[0][0]` to `[3][15]`).
+  The mend is in synthesis (flop names that follow the RTL's indices) and needs a new layout;
 - the cluster's own size: 34,399 placed standard cells (25,440 synthesized) against the
   requirements' about 14,000 (row `cluster_own_cells` in `signoff/pending`); sign-off's ceiling of
   28,000 synthesized cells is met, which is not the requirement;
