@@ -170,5 +170,6 @@ CI
 --
 
 A clean clone of 9f5ff00 ran ``.ci/run`` with an empty HOME: 12 passed, 0 failed, in 31 min 4 s.
-The records' commit changes only the README, ``doc/plan.rst``'s size figures, ``signoff/pending``
-and ``runs/``; CI was not run again on it in this session.
+A clean clone of 4b9079f (the first records commit, which changes only the README,
+``doc/plan.rst``'s size figures, ``signoff/pending`` and ``runs/``) ran ``.ci/run`` with an empty
+HOME: 12 passed, 0 failed, in 26 min 29 s. Later commits change only the README and ``runs/``.
