@@ -38,6 +38,13 @@ foreach pattern $keep_modules {
 }
 
 # GENERIC SYNTHESIS
+# Arrays become registers word by word before synthesis, with no ports widened: a widened port
+# joins words, and its flops would be named by the joined word (older[2][3] holding older[4][3]), so
+# that the netlist's flop names would no longer follow the RTL's indices
+yosys proc
+opt_expr
+opt_clean
+memory -nowiden
 # Carries use a parallel prefix: the default ripple carry made the tile's 26-bit offset increment
 # a chain of 14 gates
 synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
