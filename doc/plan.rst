@@ -581,3 +581,21 @@ back-pressure and reset. Assertions in the RTL cover the 6-cycle swap stall, the
 and the ownership rules. A formal proof covers the offset wrap, which no bench run reaches. Two
 Murphi models check the ownership protocol and the swap pipeline before the dispatcher RTL. The
 scan shift simulation flushes every cluster chain on the final netlists.
+
+Faults that no output shows. The clear on a disable's swap (``launch_clear``, hence ``ctx_clear``)
+decides only what the tile's context registers hold once it holds no flow: zeros, or whatever its
+channel's read bus last held. That content reaches no port of the cluster, as read from the RTL
+(this is an argument, not a proof):
+
+- A tile that holds no flow has both lanes empty, so the dispatcher sends it no beat and the tile
+  takes no byte; without a byte the tile makes no report, and its ready, idle and report-empty
+  outputs do not depend on the context.
+- The next swap into that tile starts only for a new flow in its next lane. It reads that flow and
+  writes nothing back, since the tile's current lane is empty, and it cannot be cancelled, since no
+  old byte remains.
+- That swap loads all six words: the state vector, every counter's instances and the flow state
+  (offset, wrap and rescan flags). The anchor and the counters' exit flags are computed from the
+  loaded words and the rule image, and the flow slot comes from ``ctx_flow``.
+
+So a bench, which sees only the cluster's ports, cannot catch a lost clear there. In the RTL the
+scan outputs are tied low; only the scan chains of a laid-out netlist show the registers.
