@@ -46,8 +46,10 @@ opt_expr
 opt_clean
 memory -nowiden
 # Carries use a parallel prefix: the default ripple carry made the tile's 26-bit offset increment
-# a chain of 14 gates
-synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
+# a chain of 14 gates. State machines keep the RTL's encoding (-nofsm): the recoding made the
+# configuration unit's 4-bit state a one-hot register named state[0] to state[12], beside four
+# unnamed flops of the old code, so that the flop names no longer matched the RTL's registers
+synth -top $design -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
 opt -purge
 # Flops take the names of the registers that they hold
 yosys rename -wire -suffix _reg {t:$_*DFF*}
