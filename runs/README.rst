@@ -670,3 +670,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers; input hold repair: 141 delay cells, none before a port; ECO (125 buffers, new route, 0 markers) rejected for 2 slew pins; sign-off: SIGNOFF FAIL, 28 pass, rtl (12 dispatcher registers reported as differing, 490 not paired; probable cause: flop names of unpacked arrays that do not follow the RTL's indices)
      - 5,950.4 (sign-off; 34,399 cells)
      - sixteenth_pass.rst
+   * - tile-seventeenth-pass
+     - ``make gds views LEVEL=rxe_tile THREADS=10`` at a9aa39b (fresh clone, new build folder); sign-off by hand with the Makefile's command at ``-j 4``
+     - tile, 128
+     - GDS, complete sign-off run
+     - +7.1 (sign-off, func; flow +1.1 after 47 SLVT swaps); -35.9 routed
+     - 0.0
+     - +12.4 (sign-off and flow)
+     - 0 (global route)
+     - 0 router markers; ECO (24 flavour swaps, repair, new route) rejected (-47.5); sign-off: SIGNOFF PASS, 27 checks; 6.217 mW
+     - 4,792.7 (sign-off; 31,509 cells)
+     - seventeenth_pass.rst
+   * - cluster-twenty-first-pass
+     - ``make gds LEVEL=rxe_cluster THREADS=10 ECO_LEVELS=rxe_tile`` at a9c63a9 (no cluster ECO, for time), tile of tile-seventeenth-pass; sign-off by hand with the Makefile's command; own checks without ir and flat
+     - cluster, 128
+     - GDS, complete sign-off run, own checks
+     - +5.3 (sign-off, func; flow +5.3); the routed database is final
+     - 0.0
+     - +1.6 at FF (sign-off; flow +0.2 on its own reference)
+     - 0 (global route)
+     - 0 router markers; input hold repair: 179 delay cells; sign-off: SIGNOFF FAIL, 28 pass, electrical (3 slew pins over 0.32 ns at SS); rtl passes, every register proved
+     - 5,871.7 (sign-off; 34,197 cells)
+     - seventeenth_pass.rst

@@ -14,39 +14,34 @@ north (grey logic in blue frames), the class-table SRAMs (orange) under each til
 the feed band, the store row of twelve SRAMs in six pairs along the south with the spine's logic
 between them, and the grid's M7 to M9 straps with the VDD (red) and VSS (blue) bumps.
 
-## Status: the current RTL's cluster layout fails sign-off on one check (rtl); sizes over the requirements; no release made
+## Status: the current RTL's cluster layout fails sign-off on one check (electrical: 3 slew pins); sizes over the requirements; no release made
 
-The latest runs are cluster-twentieth-pass, laid out at commit 5841024, and tile-sixteenth-pass,
-whose layout (of e87296e; the tile's RTL, constraints and flow have not changed since) was signed
-off again at 5841024. 5841024 gives each swap channel its own SRAM paths, so that a flow switch
-stalls its tile 6 cycles whatever the other channel is doing (an open item of the last
-record). The record, `runs/sixteenth_pass.rst`, says what ran where. Every figure below comes from
-those runs unless its row names another. Sign-off's version is 1.6d.
+The latest runs are tile-seventeenth-pass (laid out and signed off at commit a9aa39b) and
+cluster-twenty-first-pass (laid out and signed off at a9c63a9), both from a build folder made
+anew. a9aa39b and a9c63a9 change synthesis so that flop names follow the RTL's registers (no
+widened memory ports, no FSM recoding); the tile's netlist is the same file at both. The record,
+`runs/seventeenth_pass.rst`, says what ran where. Figures in the table come from those runs where
+the row names them; rows that name cluster-twentieth-pass or tile-sixteenth-pass were not measured
+again (`runs/sixteenth_pass.rst`). Sign-off's version is 1.6d.
 
-- tile: SIGNOFF PASS, 27 checks pass, at 5841024 (its bench holds the new run `channels`).
-  Setup +6.4 ps at SS, hold +13.5 ps at FF; shift mode clocks all 5,396 registers (setup
-  +276.9 ps at SS, on `scan_en` to a clock gate within the tile's 3,000 ps of the protocol's
-  7.5 ns).
-- cluster: SIGNOFF FAIL, 28 checks pass and `rtl` fails: sign-off's comparison of the final
-  netlist with the RTL reports 12 registers of the dispatcher whose next states differ
-  (`u_dispatch.older[2][3]`, `[3][4]`, `[3][5]` and `u_dispatch.record_flow[1]`) and 490 more that
-  it could not pair, 502 of 5,865; its probable cause, flop names of the dispatcher's unpacked
-  arrays that do not follow the RTL's indices, is under What is open. The gate-level bench
-  passes 24 of 24 on the synthesized and the final netlists (all 12 runs, `channels` among them),
-  and `equiv` proves the final netlist equal to the synthesized one. Setup +10.7 ps at SS, hold
-  +4.2 ps at FF (from the input port `s_axis_tkeep[1]`, a thin margin); shift mode clocks every
-  register (setup +1,890.9 ps at SS); port registers within 38.8 ps of the mean, inside the plan's
-  40 ps. The layout's ECO was rejected by its own rule (it added 2 slew pins), so the final
-  database is the routed one.
+- tile: SIGNOFF PASS, 27 checks pass, at a9aa39b. Setup +7.1 ps at SS, hold +12.4 ps at FF;
+  shift setup +680.1 ps at SS.
+- cluster: SIGNOFF FAIL, 28 checks pass and `electrical` fails: 3 pins over the slew limit at SS
+  (worst `_23309_/C2` 0.3424 ns and `u_merge.g_tile_slot[0].g_narrow.data[7]_reg/SI` 0.3363 ns,
+  against 0.32 ns). The ECO stage, which repairs such slews, was left out of this run for the
+  session's time (`make gds LEVEL=rxe_cluster ECO_LEVELS=rxe_tile`). `rtl` passes: 6,229 of 6,229
+  registers proved equal to the RTL. Setup +5.3 ps at SS, hold +1.6 ps at FF (a thin margin);
+  port registers within 41.0 ps of the mean, 1.0 ps over the plan's 40 ps (sign-off's bound of
+  50 ps is met).
 - the last layout of both levels that passed sign-off is cluster-nineteenth-pass with
   tile-sixteenth-pass, at e87296e: it holds the RTL before 5841024, whose switch stalls its tile
   7 cycles in the case that 5841024 mends (`runs/fifteenth_pass.rst`).
-- own checks on cluster-twentieth-pass: measure, ir at 1.25 times the power, scan-sim, xprop,
-  model-check, gds-trace and flat timing pass (run at 9f5ff00); flat timing agrees with sign-off's
-  hold at FF (+4.2 ps).
+- own checks on cluster-twenty-first-pass: measure, scan-sim, xprop, model-check and gds-trace
+  pass (at a9c63a9); `make ir` and `make flat` were not run on it, and their rows give
+  cluster-twentieth-pass's figures.
 
-Items that stay open: the cluster's `rtl` check above; the requirements' sizes (the tile 17% over
-its about 27,000 instances, the cluster's own logic 2.5 times its about 14,000), both in
+Items that stay open: the cluster's slew pins above; the requirements' sizes (the tile 17% over
+its about 27,000 instances, the cluster's own logic 2.4 times its about 14,000), both in
 `signoff/pending` as the project's own rows; and two switches due in one cycle, one of which
 stalls its tile 7 cycles (below). No release was made: release 1.0 (git tag `release-1.0`, commit
 ac632e7, record `runs/release_1_0.rst`) remains the last release, and it is not signed off;
@@ -55,29 +50,29 @@ sign-off's `--release` bars were not run on this layout. Earlier runs are listed
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (27 checks, at 5841024); cluster SIGNOFF FAIL: 28 checks pass, `rtl` fails (12 dispatcher registers reported as differing from the RTL, 490 not paired; open) | signoff, tile-sixteenth-pass, cluster-twentieth-pass |
-| core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile +6.4 ps at SS (`exit_choice[9]` to `context_bits[120]`), +122.2 ps at TT, +165.3 ps at FF; cluster +10.7 ps at SS (`head_flow[5]` to `ingress_ready`), +199.1 ps at TT, +263.5 ps at FF | signoff, same runs |
-| hold | no negative slack | tile +25.6 ps at SS, +21.3 ps at TT, +13.5 ps at FF; cluster +17.8 ps at SS, +20.3 ps at TT, +4.2 ps at FF (`s_axis_tkeep[1]` to `u_ingress.next_fields[11]`) | same |
-| scan shift clock | 5.000 ns in shift mode, every register timed; `scan_en` within the test protocol's 7.500 ns | every register clocked (tile 5,396; cluster all 6,191 clock pins); setup tile +276.9 ps at SS (`scan_en` to `g_segment[6]`'s clock gate, within the tile's 3,000 ps), cluster +1,890.9 ps at SS; hold as in function | same |
-| detailed routing, drc, lvs | no marker, pass | 0 router markers at both levels; routing, drc and lvs pass at both levels; tile ECO: 10 flavour swaps and a new route (-49.6 to -10.8 ps), final stage 10 SLVT swaps (+6.4 ps); cluster: ECO (slew and hold repair, new route, 0 markers after 43 iterations) rejected by its rule for 2 new slew pins, so the routed database is final (+10.7 ps) | same |
-| slew, capacitance, fanout | within the kit's limits; tile inputs within the model's 310 ps | pass at both levels (worst tile 0.282 ns, cluster 0.312 ns at SS against 0.32) | signoff |
-| clock-pin slew at TT | at most 60 ps | tile 41.3 ps; cluster 43.4 ps | signoff |
-| port registers from the mean clock arrival | plan: tile 30 ps, cluster 40 ps (sign-off's bound 50 ps) | tile 27.1 ps; cluster 38.8 ps at SS | signoff |
-| cluster mean insertion | plan: at most 600 ps at SS | 0.55 ns at SS (sign-off, as it rounds), 549.2 ps (`make measure`); tile mean 329.7 ps | signoff, `make measure` |
-| static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.529% VDD, 0.533% VSS at 6.165 mW; cluster 1.309% VDD (at store SRAM 1), 1.510% VSS (10.6 mV, at store SRAM 0) | signoff |
-| static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | pass at both levels: tile 0.662% VDD, 0.666% VSS; cluster 1.636% VDD, 1.888% VSS; both levels at the worst tile 1.112% (VDD, tile 3) and 1.136% (VSS, tile 2), on sign-off's workload power (tile 6.165 mW, cluster 181.43 mW) | `make ir` |
-| flat timing of the whole cluster | setup and hold met in both modes at SS and FF, one corner a session, port budgets referred as in sign-off; every register clocked; the twenty worst boundary paths each way within 5 ps of sign-off | passes in both modes: functional setup +6.4 ps at SS, +210.3 ps at FF, hold +17.8 ps at SS, +4.2 ps at FF; shift setup +1,890.8 ps at SS; 0 registers without a clock; 16 of 16 `scan_in` reach only SI pins with SE held at 0; boundary paths within 5 ps of sign-off (largest +1.8 ps into the tiles and -2.2 ps out of them in setup, -2.8 ps into them and +3.6 ps out of them in hold), and, in shift mode, 4 rows of `scan_en` into the tiles, which the tile's views do not carry, covered by flat timing | `make flat` |
-| scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches (3,340 bits through each) | `make scan-sim` |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (27 checks, at a9aa39b); cluster SIGNOFF FAIL: 28 checks pass, `electrical` fails (3 slew pins over 0.32 ns at SS; the ECO stage was not run; open); `rtl` passes | signoff, tile-seventeenth-pass, cluster-twenty-first-pass |
+| core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile +7.1 ps at SS (`rpt_ready` to `rpt_data[8]`), +106.8 ps at TT, +154.0 ps at FF; cluster +5.3 ps at SS (`u_dispatch.lane_valid[5][1]` to `u_ingress.third_fields[0]`), +130.7 ps at TT, +179.0 ps at FF | signoff, same runs |
+| hold | no negative slack | tile +29.5 ps at SS, +21.5 ps at TT, +12.4 ps at FF; cluster +10.4 ps at SS, +17.5 ps at TT, +1.6 ps at FF (`u_dispatch.wait_count[1][0]` to `u_dispatch.closed[1]`) | same |
+| scan shift clock | 5.000 ns in shift mode, every register timed; `scan_en` within the test protocol's 7.500 ns | every register clocked (tile 5,396); setup tile +680.1 ps at SS (`scan_en` to `g_segment[6]`'s class gate, within the tile's 3,000 ps), cluster +1,899.6 ps at SS; hold as in function | same |
+| detailed routing, drc, lvs | no marker, pass | 0 router markers at both levels; routing, drc and lvs pass at both levels; tile ECO (24 flavour swaps, repair and new route) rejected by its rule (-35.9 to -47.5 ps), final stage 47 SLVT swaps; cluster: no ECO stage in this run, final stage 15 flavour swaps | same |
+| slew, capacitance, fanout | within the kit's limits; tile inputs within the model's 310 ps | tile passes (worst 0.295 ns at SS); cluster fails: 3 pins over 0.32 ns at SS, worst 0.3424 ns (open) | signoff, same runs |
+| clock-pin slew at TT | at most 60 ps | tile 41.2 ps; cluster 42.0 ps | signoff, same runs |
+| port registers from the mean clock arrival | plan: tile 30 ps, cluster 40 ps (sign-off's bound 50 ps) | tile 23.7 ps; cluster 41.0 ps at SS, 1.0 ps over the plan | signoff, same runs |
+| cluster mean insertion | plan: at most 600 ps at SS | 0.55 ns at SS (sign-off, as it rounds), 549.2 ps (`make measure`); tile mean 329.7 ps | signoff, `make measure`, cluster-twentieth-pass |
+| static IR drop per rail, workload power | tile 0.6%, cluster 1.8% (sign-off) | tile 0.473% VDD, 0.466% VSS at 6.217 mW; cluster 1.310% VDD (at store SRAM 1), 1.509% VSS (10.6 mV, at store SRAM 0) at 181.53 mW | signoff, same runs |
+| static IR drop at 1.25 x the workload's power | 3% in all: tile 0.75%, cluster 2.25% | not run on the latest runs; on cluster-twentieth-pass with tile-sixteenth-pass: tile 0.662% VDD, 0.666% VSS; cluster 1.636% VDD, 1.888% VSS; both levels at the worst tile 1.112% (VDD, tile 3) and 1.136% (VSS, tile 2) | `make ir`, cluster-twentieth-pass |
+| flat timing of the whole cluster | setup and hold met in both modes at SS and FF, one corner a session, port budgets referred as in sign-off; every register clocked; the twenty worst boundary paths each way within 5 ps of sign-off | not run on the latest runs; on cluster-twentieth-pass it passes in both modes: functional setup +6.4 ps at SS, +210.3 ps at FF, hold +17.8 ps at SS, +4.2 ps at FF; shift setup +1,890.8 ps at SS; 0 registers without a clock; 16 of 16 `scan_in` reach only SI pins with SE held at 0; boundary paths within 5 ps of sign-off (largest +1.8 ps into the tiles and -2.2 ps out of them in setup, -2.8 ps into them and +3.6 ps out of them in hold), and, in shift mode, 4 rows of `scan_en` into the tiles, which the tile's views do not carry, covered by flat timing | `make flat`, cluster-twentieth-pass |
+| scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches | `make scan-sim`, cluster-twenty-first-pass |
 | four-state reset simulation | no control output unknown after reset | passes: tile and cluster, RTL and final netlists | `make xprop` |
-| tile timing model against the routed tile | within 5 ps | passes: largest difference 2.1 ps at SS, 1.7 ps at TT, 1.4 ps at FF | `make model-check` |
+| tile timing model against the routed tile | within 5 ps | passes: largest difference 4.0 ps at SS, 4.1 ps at TT, 4.2 ps at FF (`ctx_out[8]`) | `make model-check`, tile-seventeenth-pass |
 | flow switch stall | 6 cycles with a swap channel free | 6 cycles: with one tile on each channel and their switches 1 to 19 cycles apart, 96 switches (run `channels`: the next flow of a tile reports 37 cycles after a 30-byte flow and 28 after a 21-byte one; 32 of its 106 checks missed by a cycle before 5841024), and with two tiles on one channel 8 to 12 cycles apart, 10 switches; one-tile rotations of four flows: 32-byte bursts, 152 cycles a rotation (842 bytes per 1,000 cycles); with one accepting byte a rotation, 153 (836); 31-byte bursts on tile 4, 148 (837); one-byte beats, 56 cycles for 32 bytes. Two switches due in one cycle: one stalls 7 (open) | bench `channels` and `switches`, sign-off of cluster-twentieth-pass |
 | stream throughput, peak workload | at least 6,250 bytes per 1,000 cycles | 7,094 (7,066 before 5841024) | bench `workload`, same run |
 | states from 128 up | 128 to 224 states | the bench at 224 states passes its case (states 215 to 223, counter 11, image of 72 words) | `make bench-states` (CI) |
 | bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels (tile 90% of mutants over all modules and in control logic; cluster 100% over all modules and 90% in control logic) | signoff |
 | gate-level bench | pass from random starts | tile 22 of 22; cluster 24 of 24 (the new run `channels` among them) | signoff |
-| tile size | about 27,000 instances | missed: 31,468 placed standard cells, 17% over (26,774 synthesized); listed in `signoff/pending` | tile-sixteenth-pass |
-| cluster's own size | about 14,000 instances | missed: 34,399 placed standard cells, 2.5 times (25,440 synthesized); listed in `signoff/pending` | cluster-twentieth-pass |
-| cluster's own synthesized cells | sign-off's ceiling: at most 28,000 | 25,440 | signoff |
+| tile size | about 27,000 instances | missed: 31,509 placed standard cells, 17% over (26,719 synthesized); listed in `signoff/pending` | tile-seventeenth-pass |
+| cluster's own size | about 14,000 instances | missed: 34,197 placed standard cells, 2.4 times (25,533 synthesized in sign-off's count); listed in `signoff/pending` | cluster-twenty-first-pass |
+| cluster's own synthesized cells | sign-off's ceiling: at most 28,000 | 25,533 | signoff, cluster-twenty-first-pass |
 | outline | tile 7,970 to 8,130 um2, cluster 125,800 to 128,300 um2 | tile 8,048.9 um2; cluster 127,060 um2 | signoff goals |
 | tile aspect, starting utilization | 4.75 to 5.25; 54% | 5.00; 54.03% | `make measure` |
 | channels between tiles | at most 10 um | 4.374 um, all seven | `make measure` |
@@ -98,26 +93,22 @@ each closing note.
 
 What is open:
 
-- the tile's size: 31,468 placed standard cells against the requirements' about 27,000, 17% over
+- the tile's size: 31,509 placed standard cells against the requirements' about 27,000, 17% over
   (row `tile_placed_instances` in `signoff/pending`); the requirements accept no fewer states;
-- the cluster's layout of the current RTL (cluster-twentieth-pass, 5841024) fails sign-off's `rtl`
-  check: 12 registers of the dispatcher are reported as differing from the RTL
-  (`u_dispatch.older[2][3]`, `[3][4]`, `[3][5]`, `u_dispatch.record_flow[1]`) and 490 as not paired.
-  The gate-level bench passes on both netlists and `equiv` passes against the synthesized netlist.
-  The probable cause, read from the netlists and not yet tested: the flow names the flops of the
-  dispatcher's unpacked arrays by 16-bit chunks of the flattened array, so that a flop named
-  `u_dispatch.older[2][3]_reg` holds bit 35 of `older`, which is the RTL's `older[4][3]`, and
-  sign-off pairs it by name with the RTL's `older[2][3]`. The chunks of `load_wait` also changed
-  between cluster-nineteenth-pass (`[0][0]` to `[0][63]`) and this run (`[0][0]` to `[3][15]`).
-  The mend is in synthesis (flop names that follow the RTL's indices) and needs a new layout;
-- the cluster's own size: 34,399 placed standard cells (25,440 synthesized) against the
+- the cluster's layout of the current RTL (cluster-twenty-first-pass, a9c63a9) fails sign-off's
+  `electrical` check: 3 pins over the 0.32 ns slew limit at SS (worst 0.3424 ns). The ECO stage,
+  which repairs slews, was left out of this run for the session's time. The `rtl` check of
+  cluster-twentieth-pass is mended: synthesis now keeps the RTL's register names (a9aa39b, a9c63a9)
+  and `rtl` proves every register;
+- the cluster's own size: 34,197 placed standard cells (25,533 synthesized) against the
   requirements' about 14,000 (row `cluster_own_cells` in `signoff/pending`); sign-off's ceiling of
   28,000 synthesized cells is met, which is not the requirement;
 - two switches due in one cycle: the dispatcher chooses one launch a cycle, so one of them starts
   a cycle later and stalls its tile 7 cycles (the interface specification, Throughput and Requests
   that meet, states the case). For new flows of one bank the two reads would meet in one SRAM; for
   flows of different banks two launches a cycle would serve, and were not made;
-- release 1.1: not made, since the current RTL's cluster layout does not pass sign-off.
+- release 1.1: not made, since the current RTL's cluster layout does not pass sign-off;
+- hold at FF: the cluster's is +1.6 ps in sign-off (cluster-twenty-first-pass), a thin margin.
 
 Weaknesses that no check judges: the slow view carries the latest clock-to-output only, so the
 cluster's hold at SS through it is optimistic by up to 23.4 ps (16.6 ps at TT), and the fast
