@@ -73,8 +73,8 @@ module rxe_cluster (
   logic [7:0]          slot_freed;
   logic [7:0]          swap_pending;
   logic [7:0]          launch;
-  logic [8:0]          launch_flow;
-  logic                launch_clear;
+  logic [1:0][8:0]     launch_flow;
+  logic [1:0]          launch_clear;
   logic [7:0]          swap_ready;
   logic [7:0]          swap_confirm;
   logic [7:0]          swap_cancel;
@@ -82,13 +82,14 @@ module rxe_cluster (
 
   // Dispatcher to channels
   logic [1:0]          channel_start;
-  logic                start_read;
-  logic [8:0]          start_read_flow;
-  logic                start_write;
-  logic [8:0]          start_write_flow;
-  logic [7:0]          start_tile;
-  logic                start_zero;
+  logic [1:0]          start_read;
+  logic [1:0][8:0]     start_read_flow;
+  logic [1:0]          start_write;
+  logic [1:0][8:0]     start_write_flow;
+  logic [1:0][7:0]     start_tile;
+  logic [1:0]          start_zero;
   logic [1:0]          can_start;
+  logic [1:0]          write_due;
   logic [1:0]          pending_valid;
   logic [1:0][8:0]     pending_flow;
   logic [1:0]          writing_valid;
@@ -291,14 +292,18 @@ module rxe_cluster (
       .clk              (clk),
       .rst_n            (logic_rst_n),
       .start            (channel_start[c]),
-      .start_read       (start_read),
-      .start_read_flow  (start_read_flow),
-      .start_write      (start_write),
-      .start_write_flow (start_write_flow),
-      .start_tile       (start_tile),
-      .start_zero       (start_zero),
+      .start_read       (start_read[c]),
+      .start_read_flow  (start_read_flow[c]),
+      .start_write      (start_write[c]),
+      .start_write_flow (start_write_flow[c]),
+      .start_tile       (start_tile[c]),
+      .start_zero       (start_zero[c]),
       .can_start        (can_start[c]),
       .other_start      (channel_start[1 - c]),
+      .other_read       (start_read[1 - c]),
+      .other_read_bank  (start_read_flow[1 - c][0]),
+      .write_due        (write_due[c]),
+      .other_write_due  ((c == 1) & write_due[0]),
       .swap_confirm     (swap_confirm),
       .swap_cancel      (swap_cancel),
       .pending_valid    (pending_valid[c]),
@@ -366,8 +371,8 @@ module rxe_cluster (
       .slot_freed     (slot_freed[t]),
       .swap_pending   (swap_pending[t]),
       .launch         (launch[t]),
-      .launch_flow    (launch_flow),
-      .launch_clear   (launch_clear),
+      .launch_flow    (launch_flow[t % 2]),
+      .launch_clear   (launch_clear[t % 2]),
       .swap_ready     (swap_ready[t]),
       .swap_confirm   (swap_confirm[t]),
       .swap_cancel    (swap_cancel[t]),

@@ -12,7 +12,11 @@ module rxe_cluster_channel (
   input  logic [7:0]  start_tile,
   input  logic        start_zero,
   output logic        can_start,
-  input  logic        other_start,    // the other channel's start, in the same cycle
+  input  logic        other_start,      // the other channel's start, in the same cycle
+  input  logic        other_read,       // that start reads a flow
+  input  logic        other_read_bank,  // of this bank
+  output logic        write_due,        // this channel's write-back is due to begin
+  input  logic        other_write_due,  // the other channel's write-back is due in the same cycle, to be let first
 
   // SWAP OUTCOME FROM THE FEEDS
   input  logic [7:0]  swap_confirm,
@@ -51,7 +55,6 @@ module rxe_cluster_channel (
   logic [2:0]  collect_count;
   logic        outcome_confirm;
   logic        outcome_cancel;
-  logic        write_due;
   logic        write_delay;
   logic        write_wait;
   logic        write_begin;
@@ -147,11 +150,15 @@ module rxe_cluster_channel (
   // WRITE DELAY
   // A read that the other channel starts D cycles after this channel's start
   // reads word j in the cycle in which this channel would write word j. When
-  // the two flows lie in one bank they would meet in one SRAM, so the write
-  // waits one cycle: word j is written at step 7+j from the hold register,
-  // and the write stays pending until it begins.
+  // the two flows lie in one bank they would meet in one SRAM. When the two
+  // channels started in one cycle, both write word j in one cycle, on the
+  // shared write data path of word number j; other_write_due is wired to
+  // channel 1 alone, so channel 0 writes first. In both cases the write waits
+  // one cycle: word j is written at step 7+j from the hold register, and the
+  // write stays pending until it begins.
   assign write_due = (step == 4'd5) & pending_valid & pending_confirmed;
-  assign write_delay = write_due & other_start & start_read & (start_read_flow[0] == pending_flow[0]);
+  assign write_delay = write_due
+                     & ((other_start & other_read & (other_read_bank == pending_flow[0])) | other_write_due);
   assign write_begin = (write_due & ~write_delay) | write_wait;
 
   always_ff @(posedge clk) begin

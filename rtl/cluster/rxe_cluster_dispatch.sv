@@ -34,8 +34,8 @@ module rxe_cluster_dispatch (
   input  logic [7:0]        slot_freed,
   output logic [7:0]        swap_pending,
   output logic [7:0]        launch,
-  output logic [8:0]        launch_flow,
-  output logic              launch_clear,
+  output logic [1:0][8:0]   launch_flow,     // for the tiles of each channel
+  output logic [1:0]        launch_clear,
   input  logic [7:0]        swap_ready,
   input  logic [7:0]        swap_confirm,
   input  logic [7:0]        swap_cancel,
@@ -43,12 +43,12 @@ module rxe_cluster_dispatch (
 
   // SWAP CHANNELS
   output logic [1:0]        channel_start,
-  output logic              start_read,
-  output logic [8:0]        start_read_flow,
-  output logic              start_write,
-  output logic [8:0]        start_write_flow,
-  output logic [7:0]        start_tile,
-  output logic              start_zero,
+  output logic [1:0]        start_read,
+  output logic [1:0][8:0]   start_read_flow,
+  output logic [1:0]        start_write,
+  output logic [1:0][8:0]   start_write_flow,
+  output logic [1:0][7:0]   start_tile,
+  output logic [1:0]        start_zero,
   input  logic [1:0]        can_start,
   input  logic [1:0]        pending_valid,
   input  logic [1:0][8:0]   pending_flow,
@@ -69,6 +69,7 @@ module rxe_cluster_dispatch (
 
   localparam logic [7:0] RESCAN_ALL = 8'd255;
   localparam logic [7:0] ODD_TILES = 8'b1010_1010;   // tiles on channel 1
+  localparam logic [1:0][7:0] CHANNEL_TILES = {ODD_TILES, ~ODD_TILES};
 
   // Owner table
   logic [8:0]           lane_flow [8][2];
@@ -95,7 +96,7 @@ module rxe_cluster_dispatch (
   logic [7:0]           older [8];       // older[i][j]: tile i had its last beat before tile j
 
   // Launch choice
-  logic [7:0]           last_launch;
+  logic [7:0]           last_launch;     // the last launch of each channel
 
   // Discard record while no tile is enabled
   logic                 discard_valid;
@@ -153,30 +154,34 @@ module rxe_cluster_dispatch (
   logic                 discard_go;
   logic                 zero_request;
   logic                 zero_launch;
-  logic                 channel;
-  logic                 committed;
+  logic                 zero_channel;
+  logic [1:0]           committed;
   logic [1:0]           channel_free;
-  logic [7:0]           free_tiles;
   logic [7:0]           normal_want;
   logic [7:0]           evict_want;
   logic [7:0]           ready_want;
-  logic [7:0]           want;
-  logic [7:0]           want_above;
-  logic [7:0]           above_last;
+  logic [1:0][7:0]      want;
+  logic [1:0][7:0]      want_above;
+  logic [1:0][7:0]      above_last;
+  logic [1:0][7:0]      first_pick;
+  logic [1:0][7:0]      channel_pick;
+  logic [1:0]           pick_any;
+  logic [1:0]           pick_read;
+  logic                 bank_clash;
   logic [7:0]           pick;
-  logic                 pick_any;
-  logic [8:0]           pick_next_flow;
-  logic [8:0]           pick_head_flow;
-  logic                 pick_head_valid;
-  logic                 pick_evict;
+  logic [7:0]           last_launch_next;
+  logic [1:0][8:0]      pick_next_flow;
+  logic [1:0][8:0]      pick_head_flow;
+  logic [1:0]           pick_head_valid;
+  logic [1:0]           pick_evict;
   logic [7:0]           launch_pending;   // chosen last cycle, first read next cycle
   logic                 zero_pending;
-  logic                 pending_channel;
-  logic                 pending_read;
-  logic [8:0]           pending_read_flow;
-  logic                 pending_write;
-  logic [8:0]           pending_write_flow;
-  logic                 pending_evict;
+  logic                 pending_zero_channel;
+  logic [1:0]           pending_read;
+  logic [1:0][8:0]      pending_read_flow;
+  logic [1:0]           pending_write;
+  logic [1:0][8:0]      pending_write_flow;
+  logic [1:0]           pending_evict;
   logic                 beat_clk;
 
   // LOOKUP
@@ -196,12 +201,12 @@ module rxe_cluster_dispatch (
     end
   end
 
-  assign head_channel_match = (zero_pending & (pending_write_flow == head_flow))
+  assign head_channel_match = (zero_pending & (pending_write_flow[pending_zero_channel] == head_flow))
                             | (pending_valid[0] & (pending_flow[0] == head_flow))
                             | (pending_valid[1] & (pending_flow[1] == head_flow))
                             | (writing_valid[0] & (writing_flow[0] == head_flow))
                             | (writing_valid[1] & (writing_flow[1] == head_flow));
-  assign next_channel_match = (zero_pending & (pending_write_flow == next_flow))
+  assign next_channel_match = (zero_pending & (pending_write_flow[pending_zero_channel] == next_flow))
                             | (pending_valid[0] & (pending_flow[0] == next_flow))
                             | (pending_valid[1] & (pending_flow[1] == next_flow))
                             | (writing_valid[0] & (writing_flow[0] == next_flow))
@@ -335,13 +340,16 @@ module rxe_cluster_dispatch (
 
   // LAUNCH CHOICE
   // A launch is chosen two cycles before its first read (t0) and committed in
-  // the cycle between; one launch is chosen a cycle. A channel may be chosen
-  // when its previous start is 8 cycles or more before t0 and no start of it is
-  // committed, so a switch whose channel is free starts as soon as its feed is
-  // ready, and stalls its tile 6 cycles, whatever the other channel is doing.
-  // Tile t swaps only on channel t mod 2, whose read bus is wired to it. A zero
-  // write for a flow clear goes before the tiles' swaps, on channel 0 if it is
-  // free, else on channel 1.
+  // the cycle between. Tile t swaps only on channel t mod 2, whose read bus is
+  // wired to it, and each channel chooses one launch a cycle, round robin over
+  // its tiles. A channel may be chosen when its previous start is 8 cycles or
+  // more before t0 and no start of it is committed, so a switch whose channel
+  // is free starts as soon as its feed is ready, and stalls its tile 6 cycles,
+  // whatever the other channel is doing. The two channels start in one cycle
+  // unless both read flows of one bank, whose words lie in the same SRAMs;
+  // then channel 1's launch waits a cycle. A zero write for a flow clear goes
+  // before the tiles' swaps, alone, on channel 0 if it is free, else on
+  // channel 1.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
       normal_want[t] = lane_valid[t][~head[t]] & (load_wait[t] == 8'd0)
@@ -352,37 +360,47 @@ module rxe_cluster_dispatch (
     end
   end
 
-  assign committed = (launch_pending != 8'd0) | zero_pending;
-  assign channel_free[0] = can_start[0] & ~(committed & ~pending_channel);
-  assign channel_free[1] = can_start[1] & ~(committed & pending_channel);
-  assign free_tiles = ({8{channel_free[1]}} & ODD_TILES) | ({8{channel_free[0]}} & ~ODD_TILES);
-  assign zero_launch = zero_request & (channel_free != 2'b00);
-  assign want = ready_want & free_tiles;
-
   always_comb begin
-    above_last = 8'd0;
-    for (int t = 1; t < 8; t++) begin
-      above_last[t] = last_launch[t - 1] | above_last[t - 1];
+    for (int c = 0; c < 2; c++) begin
+      committed[c] = ((launch_pending & CHANNEL_TILES[c]) != 8'd0) | (zero_pending & (pending_zero_channel == c[0]));
+      channel_free[c] = can_start[c] & ~committed[c];
+      want[c] = ready_want & CHANNEL_TILES[c] & {8{channel_free[c] & ~zero_request}};
+      above_last[c][0] = 1'b0;
+      for (int t = 1; t < 8; t++) begin
+        above_last[c][t] = (last_launch[t - 1] & CHANNEL_TILES[c][t - 1]) | above_last[c][t - 1];
+      end
+      want_above[c] = want[c] & above_last[c];
+      first_pick[c] = (want_above[c] != 8'd0) ? (want_above[c] & (~want_above[c] + 8'd1)) : (want[c] & (~want[c] + 8'd1));
     end
   end
 
-  assign want_above = want & above_last;
-  assign pick = ~zero_request
-              ? ((want_above != 8'd0) ? (want_above & (~want_above + 8'd1)) : (want & (~want + 8'd1)))
-              : 8'd0;
-  assign pick_any = pick != 8'd0;
-  assign channel = zero_request ? ~channel_free[0] : ((pick & ODD_TILES) != 8'd0);
+  assign zero_launch = zero_request & (channel_free != 2'b00);
+  assign zero_channel = ~channel_free[0];
 
   always_comb begin
-    pick_next_flow = 9'd0;
-    pick_head_flow = 9'd0;
-    pick_head_valid = 1'b0;
-    pick_evict = 1'b0;
-    for (int t = 0; t < 8; t++) begin
-      pick_next_flow = pick_next_flow | (lane_flow[t][~head[t]] & {9{pick[t]}});
-      pick_head_flow = pick_head_flow | (lane_flow[t][head[t]] & {9{pick[t]}});
-      pick_head_valid = pick_head_valid | (lane_valid[t][head[t]] & pick[t]);
-      pick_evict = pick_evict | (~lane_valid[t][~head[t]] & pick[t]);
+    for (int c = 0; c < 2; c++) begin
+      pick_next_flow[c] = 9'd0;
+      pick_head_flow[c] = 9'd0;
+      pick_head_valid[c] = 1'b0;
+      pick_read[c] = 1'b0;
+      for (int t = 0; t < 8; t++) begin
+        pick_next_flow[c] = pick_next_flow[c] | (lane_flow[t][~head[t]] & {9{first_pick[c][t]}});
+        pick_head_flow[c] = pick_head_flow[c] | (lane_flow[t][head[t]] & {9{first_pick[c][t]}});
+        pick_head_valid[c] = pick_head_valid[c] | (lane_valid[t][head[t]] & first_pick[c][t]);
+        pick_read[c] = pick_read[c] | (lane_valid[t][~head[t]] & first_pick[c][t]);
+      end
+      pick_evict[c] = ~pick_read[c];
+    end
+  end
+
+  assign bank_clash = pick_read[0] & pick_read[1] & (pick_next_flow[0][0] == pick_next_flow[1][0]);
+  assign channel_pick[0] = first_pick[0];
+  assign channel_pick[1] = bank_clash ? 8'd0 : first_pick[1];
+  assign pick = channel_pick[0] | channel_pick[1];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      pick_any[c] = channel_pick[c] != 8'd0;
     end
   end
 
@@ -407,24 +425,35 @@ module rxe_cluster_dispatch (
   end
 
   always_ff @(posedge clk) begin
-    if (pick_any || zero_launch) begin
-      pending_channel <= channel;
-      pending_read <= pick_any & ~pick_evict;
-      pending_read_flow <= pick_next_flow;
-      pending_write <= pick_any & pick_head_valid;
-      pending_write_flow <= zero_launch ? head_flow : pick_head_flow;
-      pending_evict <= pick_evict;
+    if (zero_launch) begin
+      pending_zero_channel <= zero_channel;
     end
   end
 
-  assign channel_start[0] = (launch_pending != 8'd0 || zero_pending) && !pending_channel;
-  assign channel_start[1] = (launch_pending != 8'd0 || zero_pending) && pending_channel;
-  assign start_read = pending_read & ~zero_pending;
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (pick_any[c] || (zero_launch && zero_channel == c[0])) begin
+        pending_read[c] <= pick_any[c] & pick_read[c];
+        pending_read_flow[c] <= pick_next_flow[c];
+        pending_write[c] <= pick_any[c] & pick_head_valid[c];
+        pending_write_flow[c] <= zero_launch ? head_flow : pick_head_flow[c];
+        pending_evict[c] <= pick_evict[c];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      start_zero[c] = zero_pending & (pending_zero_channel == c[0]);
+      start_tile[c] = launch_pending & CHANNEL_TILES[c];
+      channel_start[c] = (start_tile[c] != 8'd0) | start_zero[c];
+      start_read[c] = pending_read[c] & ~start_zero[c];
+      start_write[c] = pending_write[c] & ~start_zero[c];
+    end
+  end
+
   assign start_read_flow = pending_read_flow;
-  assign start_write = pending_write & ~zero_pending;
   assign start_write_flow = pending_write_flow;
-  assign start_tile = launch_pending;
-  assign start_zero = zero_pending;
 
   // FEED OUTPUTS
   always_ff @(posedge clk) begin
@@ -443,9 +472,11 @@ module rxe_cluster_dispatch (
       beat_marker <= clear_item;
       beat_keep <= head_keep;
     end
-    if (launch_pending != 8'd0) begin
-      launch_flow <= pending_read_flow;
-      launch_clear <= pending_evict;
+    for (int c = 0; c < 2; c++) begin
+      if (start_tile[c] != 8'd0) begin
+        launch_flow[c] <= pending_read_flow[c];
+        launch_clear[c] <= pending_evict[c];
+      end
     end
   end
 
@@ -611,13 +642,19 @@ module rxe_cluster_dispatch (
   end
 
   // LAUNCH ORDER
+  // After reset the last launch of channel 0 counts as tile 6 and that of channel 1 as tile 7.
+  always_comb begin
+    last_launch_next = 8'd0;
+    for (int c = 0; c < 2; c++) begin
+      last_launch_next = last_launch_next | (pick_any[c] ? channel_pick[c] : (last_launch & CHANNEL_TILES[c]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_launch <= 8'h80;
+      last_launch <= 8'hC0;
     end else begin
-      if (pick_any) begin
-        last_launch <= pick;
-      end
+      last_launch <= last_launch_next;
     end
   end
 

@@ -1380,6 +1380,53 @@ def channels():
     trials(0xC0, offsets, (0, 0, 1, 1))
     # Two tiles on channel 0: U's switch 8 to 12 cycles after X's, once the channel may restart.
     trials(0x50, range(13, 18), (0, 1, 0, 1))
+    # One tile on each channel, both switches due in one cycle (k = 5), with the new flows in two
+    # banks: the two channels start in one cycle, and channel 1's write-back waits a cycle.
+    same_cycle_trials(run, rules, table, 0xC0, ((0, 0, 0, 1), (1, 1, 1, 0), (0, 1, 1, 0), (1, 0, 0, 1)))
+    run.enable(ALL_TILES)
+    run.write()
+
+
+def same_cycle_trials(run, rules, table, tiles, bank_sets):
+    # The trial of the channels case at k = 5, three times for each set of banks of X, U, V and Y,
+    # with four distinct flows each time. V accepts at its fourth byte, so that the first reports
+    # of V and Y do not meet at the merge; the next flow of U's tile then reports
+    # 21 + 6 + 1 + 3 = 31 cycles after U.
+    run.configure(rules, table, tiles=tiles)
+    run.wait()
+    for banks in bank_sets:
+        for _ in range(3):
+            flows = []
+            for bank in banks:
+                flows.append(run.random.choice([f for f in range(NUM_FLOWS) if f % 2 == bank and f not in flows]))
+            x, u, v, y = flows
+            run.send(x, b"F" + b"z" * 29)
+            run.idle(5)
+            run.send(u, b"F" + b"z" * 20)
+            run.send(v, b"zzzF" + b"z" * 4)
+            run.send(y, b"F" + b"z" * 7)
+            run.wait()
+            run.spacing(x, 37)
+            run.spacing(u, 31)
+            run.idle(20)
+    run.disable(tiles)
+    run.wait()
+
+
+def same_cycle():
+    # BOTH SWITCHES DUE IN ONE CYCLE
+    # The trials of the channels case at k = 5, where the switches of the two tiles (one on each
+    # channel) are due in one cycle, with the new flows V and Y in two banks and in one bank. Every
+    # switch must stall its tile 6 cycles. With the new flows in one bank the two reads need the
+    # same SRAM in each cycle, and channel 1 starts a cycle later: its tile stalls 7 cycles, so
+    # this case fails on the RTL as it stands. It is not one of the bench's sign-off runs.
+    run = Run("same_cycle", 41)
+    table = ClassTable()
+    table.state_class(1, b"F")
+    rules = RuleImage()
+    rules.state(NUM_STATES - 1, 1, start_any=True, accepting=True)
+    run.ready(100)
+    same_cycle_trials(run, rules, table, 0x21, ((0, 0, 0, 1), (0, 0, 1, 0), (0, 0, 0, 0), (1, 1, 1, 1), (0, 1, 1, 1)))
     run.enable(ALL_TILES)
     run.write()
 
@@ -1388,5 +1435,5 @@ RUNS = [workload, counters, switches, clears, configuration, disabled, backpress
         next_lane, mixed, channels]
 
 if __name__ == "__main__":
-    for make in RUNS + [states224]:
+    for make in RUNS + [states224, same_cycle]:
         make()
