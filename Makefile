@@ -235,7 +235,7 @@ measure-cases:
 # runs at the built size
 .PHONY: bench-states
 bench-states:
-	scripts/bench_states.sh
+	scripts/bench_case.sh states224 224
 
 # SCAN
 # Patterns shifted through every cluster chain of the final netlists, compared at the scan outputs

@@ -90,6 +90,11 @@ module rxe_cluster (
   logic [1:0]          start_zero;
   logic [1:0]          can_start;
   logic [1:0]          write_due;
+  logic [1:0]          write_wait;
+  logic                early_start;
+  logic [8:0]          early_read_flow;
+  logic [1:0]          late_load;
+  logic [1:0]          bus_late;
   logic [1:0]          pending_valid;
   logic [1:0][8:0]     pending_flow;
   logic [1:0]          writing_valid;
@@ -270,6 +275,9 @@ module rxe_cluster (
     .start_write_flow (start_write_flow),
     .start_tile       (start_tile),
     .start_zero       (start_zero),
+    .early_start      (early_start),
+    .early_read_flow  (early_read_flow),
+    .write_wait       (write_wait),
     .can_start        (can_start),
     .pending_valid    (pending_valid),
     .pending_flow     (pending_flow),
@@ -288,7 +296,9 @@ module rxe_cluster (
 
   // SWAP CHANNELS
   for (genvar c = 0; c < 2; c++) begin : g_channel
-    rxe_cluster_channel u_channel (
+    rxe_cluster_channel #(
+      .EARLY_READS (c == 1)
+    ) u_channel (
       .clk              (clk),
       .rst_n            (logic_rst_n),
       .start            (channel_start[c]),
@@ -298,11 +308,14 @@ module rxe_cluster (
       .start_write_flow (start_write_flow[c]),
       .start_tile       (start_tile[c]),
       .start_zero       (start_zero[c]),
+      .early_start      ((c == 1) & early_start),
+      .early_read_flow  (early_read_flow),
       .can_start        (can_start[c]),
       .other_start      (channel_start[1 - c]),
       .other_read       (start_read[1 - c]),
       .other_read_bank  (start_read_flow[1 - c][0]),
       .write_due        (write_due[c]),
+      .write_wait       (write_wait[c]),
       .other_write_due  ((c == 1) & write_due[0]),
       .swap_confirm     (swap_confirm),
       .swap_cancel      (swap_cancel),
@@ -315,6 +328,8 @@ module rxe_cluster (
       .write_select     (write_select[c]),
       .write_address    (write_address[c]),
       .bus_load         (bus_load[c]),
+      .late_load        (late_load[c]),
+      .bus_late         (bus_late[c]),
       .collect_tile     (collect_tile[c]),
       .collect_active   (collect_active[c]),
       .hold_load        (hold_load[c]),
@@ -331,6 +346,8 @@ module rxe_cluster (
     .read_data      (read_data),
     .write_word     (write_word),
     .bus_load       (bus_load),
+    .late_load      (late_load[1]),
+    .bus_late       (bus_late[1]),
     .collect_tile   (collect_tile),
     .collect_active (collect_active),
     .hold_load      (hold_load),

@@ -1,5 +1,7 @@
 // Swap channel: sequences the reads of a new context and the write-back of an old one six cycles later.
-module rxe_cluster_channel (
+module rxe_cluster_channel #(
+  parameter bit EARLY_READS = 1'b0   // the channel may read a cycle ahead of its start
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -11,11 +13,14 @@ module rxe_cluster_channel (
   input  logic [8:0]  start_write_flow,
   input  logic [7:0]  start_tile,
   input  logic        start_zero,
+  input  logic        early_start,      // a start chosen in this cycle reads from its commit cycle (step -1)
+  input  logic [8:0]  early_read_flow,
   output logic        can_start,
   input  logic        other_start,      // the other channel's start, in the same cycle
   input  logic        other_read,       // that start reads a flow
   input  logic        other_read_bank,  // of this bank
   output logic        write_due,        // this channel's write-back is due to begin
+  output logic        write_wait,       // the write-back, moved by the write delay, begins next cycle
   input  logic        other_write_due,  // the other channel's write-back is due in the same cycle, to be let first
 
   // SWAP OUTCOME FROM THE FEEDS
@@ -36,6 +41,8 @@ module rxe_cluster_channel (
 
   // DATA PATH
   output logic        bus_load,       // the channel's word reaches its read bus next cycle
+  output logic        late_load,      // the captured word moves to the late register
+  output logic        bus_late,       // the bus takes its word from the late register
   output logic [7:0]  collect_tile,   // tile whose old word is collected this cycle
   output logic        collect_active,
   output logic        hold_load,      // the write's word moves to the hold register
@@ -52,11 +59,14 @@ module rxe_cluster_channel (
   logic        pending_confirmed;
   logic [7:0]  pending_tile;
   logic        read_done;
+  logic        early_committed;   // commit cycle of a start whose reads began in it
+  logic        read_early;        // the words in read_select are read a cycle ahead
+  logic        early_done;
+  logic        early_captured;
   logic [2:0]  collect_count;
   logic        outcome_confirm;
   logic        outcome_cancel;
   logic        write_delay;
-  logic        write_wait;
   logic        write_begin;
 
   // START SPACING
@@ -75,26 +85,46 @@ module rxe_cluster_channel (
   assign can_start = step >= 4'd6;
 
   // READ SEQUENCE
+  // Word j is read at step j, captured at the end of step j+1 and loaded into
+  // the read bus at the end of step j+2. An early start reads word j at step
+  // j-1, from its commit cycle: its word waits a cycle in the late register
+  // and reaches the bus at the same step as a word read at step j.
   assign first_read_select = start_read ? (start_read_flow[0] ? FIRST_WORD_ODD : FIRST_WORD_EVEN) : 12'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_select <= 12'd0;
+      read_early <= 1'b0;
+      early_committed <= 1'b0;
       read_done <= 1'b0;
+      early_done <= 1'b0;
+      early_captured <= 1'b0;
       bus_load <= 1'b0;
+      late_load <= 1'b0;
+      bus_late <= 1'b0;
     end else begin
-      if (start) begin
+      if (EARLY_READS && early_start) begin
+        read_select <= early_read_flow[0] ? FIRST_WORD_ODD : FIRST_WORD_EVEN;
+      end else if (start && !early_committed) begin
         read_select <= first_read_select;
       end else begin
         read_select <= (read_select << 1) & WORD_STEP_MASK;
       end
+      read_early <= EARLY_READS & (early_start | (read_early & ~(start & ~early_committed)));
+      early_committed <= EARLY_READS & early_start;
       read_done <= read_select != 12'd0;
-      bus_load <= read_done;
+      early_done <= read_early;
+      early_captured <= read_done & early_done;
+      bus_load <= (read_done & ~early_done) | early_captured;
+      late_load <= read_done & early_done;
+      bus_late <= early_captured;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (EARLY_READS && early_start) begin
+      read_address <= early_read_flow[8:1];
+    end else if (start && !early_committed) begin
       read_address <= start_read_flow[8:1];
     end
   end

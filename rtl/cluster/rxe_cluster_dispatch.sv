@@ -49,6 +49,9 @@ module rxe_cluster_dispatch (
   output logic [1:0][8:0]   start_write_flow,
   output logic [1:0][7:0]   start_tile,
   output logic [1:0]        start_zero,
+  output logic              early_start,     // channel 1's launch chosen now reads from its commit cycle
+  output logic [8:0]        early_read_flow,
+  input  logic [1:0]        write_wait,      // a channel's write-back, moved by the write delay, begins next cycle
   input  logic [1:0]        can_start,
   input  logic [1:0]        pending_valid,
   input  logic [1:0][8:0]   pending_flow,
@@ -168,6 +171,7 @@ module rxe_cluster_dispatch (
   logic [1:0]           pick_any;
   logic [1:0]           pick_read;
   logic                 bank_clash;
+  logic                 early_clash;
   logic [7:0]           pick;
   logic [7:0]           last_launch_next;
   logic [1:0][8:0]      pick_next_flow;
@@ -345,11 +349,14 @@ module rxe_cluster_dispatch (
   // its tiles. A channel may be chosen when its previous start is 8 cycles or
   // more before t0 and no start of it is committed, so a switch whose channel
   // is free starts as soon as its feed is ready, and stalls its tile 6 cycles,
-  // whatever the other channel is doing. The two channels start in one cycle
-  // unless both read flows of one bank, whose words lie in the same SRAMs;
-  // then channel 1's launch waits a cycle. A zero write for a flow clear goes
-  // before the tiles' swaps, alone, on channel 0 if it is free, else on
-  // channel 1.
+  // whatever the other channel is doing. When the two channels start in one
+  // cycle and both read flows of one bank, whose words lie in the same SRAMs,
+  // channel 1 reads each word a cycle ahead, from its commit cycle, so that
+  // the two channels read different SRAMs in each cycle. That early read would
+  // meet a write-back of that bank whose first word the write delay moved to
+  // the commit cycle; then channel 1's launch waits a cycle. A zero write for a flow clear takes
+  // channel 0 if it is free, else channel 1, ahead of that channel's tiles; it
+  // reads nothing, so the other channel may start a tile's swap beside it.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
       normal_want[t] = lane_valid[t][~head[t]] & (load_wait[t] == 8'd0)
@@ -364,7 +371,7 @@ module rxe_cluster_dispatch (
     for (int c = 0; c < 2; c++) begin
       committed[c] = ((launch_pending & CHANNEL_TILES[c]) != 8'd0) | (zero_pending & (pending_zero_channel == c[0]));
       channel_free[c] = can_start[c] & ~committed[c];
-      want[c] = ready_want & CHANNEL_TILES[c] & {8{channel_free[c] & ~zero_request}};
+      want[c] = ready_want & CHANNEL_TILES[c] & {8{channel_free[c] & ~(zero_launch & (zero_channel == c[0]))}};
       above_last[c][0] = 1'b0;
       for (int t = 1; t < 8; t++) begin
         above_last[c][t] = (last_launch[t - 1] & CHANNEL_TILES[c][t - 1]) | above_last[c][t - 1];
@@ -394,8 +401,12 @@ module rxe_cluster_dispatch (
   end
 
   assign bank_clash = pick_read[0] & pick_read[1] & (pick_next_flow[0][0] == pick_next_flow[1][0]);
+  assign early_clash = (write_wait[0] & (pending_flow[0][0] == pick_next_flow[1][0]))
+                     | (write_wait[1] & (pending_flow[1][0] == pick_next_flow[1][0]));
   assign channel_pick[0] = first_pick[0];
-  assign channel_pick[1] = bank_clash ? 8'd0 : first_pick[1];
+  assign channel_pick[1] = (bank_clash & early_clash) ? 8'd0 : first_pick[1];
+  assign early_start = bank_clash & ~early_clash;
+  assign early_read_flow = pick_next_flow[1];
   assign pick = channel_pick[0] | channel_pick[1];
 
   always_comb begin
@@ -436,7 +447,7 @@ module rxe_cluster_dispatch (
         pending_read[c] <= pick_any[c] & pick_read[c];
         pending_read_flow[c] <= pick_next_flow[c];
         pending_write[c] <= pick_any[c] & pick_head_valid[c];
-        pending_write_flow[c] <= zero_launch ? head_flow : pick_head_flow[c];
+        pending_write_flow[c] <= pick_any[c] ? pick_head_flow[c] : head_flow;
         pending_evict[c] <= pick_evict[c];
       end
     end

@@ -12,6 +12,8 @@ module rxe_cluster_swap_bus (
 
   // CHANNELS
   input  logic [1:0]         bus_load,
+  input  logic               late_load,      // channel 1's, which alone reads a cycle ahead
+  input  logic               bus_late,
   input  logic [1:0][7:0]    collect_tile,
   input  logic [1:0]         collect_active,
   input  logic [1:0]         hold_load,
@@ -29,6 +31,8 @@ module rxe_cluster_swap_bus (
   logic [1:0]             capture_clk;
   logic [1:0][127:0]      capture_word;
   logic [1:0][127:0]      capture;
+  logic                   late_clk;
+  logic [127:0]           late;
   logic [1:0]             bus_clk;
   logic [7:0][127:0]      old_word;
   logic [1:0][127:0]      channel_word;
@@ -60,7 +64,8 @@ module rxe_cluster_swap_bus (
   end
 
   // A word read in cycle T is captured at the end of T+1 and loaded into its
-  // channel's bus at the end of T+2.
+  // channel's bus at the end of T+2, or at the end of T+3 from the late
+  // register when channel 1 read it a cycle ahead of its swap.
   for (genvar c = 0; c < 2; c++) begin : g_capture
     rxe_clkgate u_gate (
       .clk         (clk),
@@ -78,6 +83,19 @@ module rxe_cluster_swap_bus (
     assign capture[c] = word;
   end
 
+  // LATE REGISTER
+  // A word that channel 1 read a cycle ahead of its swap waits here for a cycle.
+  rxe_clkgate u_late_gate (
+    .clk         (clk),
+    .enable      (late_load),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    late <= capture[1];
+  end
+
   // READ BUSES
   for (genvar c = 0; c < 2; c++) begin : g_bus
     rxe_clkgate u_gate (
@@ -90,7 +108,7 @@ module rxe_cluster_swap_bus (
     logic [127:0] word;
 
     always_ff @(posedge bus_clk[c]) begin
-      word <= capture[c];
+      word <= (c == 1 && bus_late) ? late : capture[c];
     end
 
     assign read_bus[c] = word;

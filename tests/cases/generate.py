@@ -1341,9 +1341,9 @@ def channels():
     # 30 + 6 + 1 = 37 cycles after X, and that of U's tile 21 + 6 + 1 = 28 cycles after U. U's last
     # byte is due k - 5 cycles after X's, so k from 6 to 24 puts U's switch 1 to 19 cycles after
     # X's, and k from 0 to 4 puts X's switch 1 to 5 cycles after U's. At k = 5 both switches are due
-    # in one cycle, and one launch is chosen a cycle, so one of them stalls 7 cycles: k = 5 is
-    # left out. The flows return in later trials, so the offsets reported check the contexts that
-    # were written back.
+    # in one cycle and the first reports of V and Y would meet at the merge, so the sweep leaves
+    # k = 5 out and the trials at the end take it with V accepting at its fourth byte. The flows
+    # return in later trials, so the offsets reported check the contexts that were written back.
     run = Run("channels", 12)
     rng = run.random
     table = ClassTable()
@@ -1380,9 +1380,27 @@ def channels():
     trials(0xC0, offsets, (0, 0, 1, 1))
     # Two tiles on channel 0: U's switch 8 to 12 cycles after X's, once the channel may restart.
     trials(0x50, range(13, 18), (0, 1, 0, 1))
-    # One tile on each channel, both switches due in one cycle (k = 5), with the new flows in two
-    # banks: the two channels start in one cycle, and channel 1's write-back waits a cycle.
-    same_cycle_trials(run, rules, table, 0xC0, ((0, 0, 0, 1), (1, 1, 1, 0), (0, 1, 1, 0), (1, 0, 0, 1)))
+    # Tiles 0 and 5, one on each channel, with both switches due in one cycle (k = 5). With the new
+    # flows in two banks the two channels start in one cycle; in one bank channel 1 reads each word
+    # a cycle ahead. Both write-backs are due together, and channel 1's waits a cycle.
+    same_cycle_trials(run, rules, table, 0x21, ((0, 0, 0, 1), (1, 1, 1, 0), (0, 1, 1, 0), (1, 0, 0, 1),
+                                                 (0, 0, 0, 0), (1, 1, 1, 1), (0, 1, 1, 1), (1, 0, 0, 0)))
+    # One tile, on channel 1, and a flow clear m cycles after the next flow's beat: the clear's zero
+    # write takes channel 0, whatever the cycle in which it meets the tile's switch, and the switch
+    # stalls its tile 6 cycles
+    run.configure(rules, table, tiles=0x80)
+    run.wait()
+    for m in range(24):
+        u, v, z = rng.sample(range(NUM_FLOWS), 3)
+        run.send(u, b"F" + b"z" * 20)
+        run.send(v, b"F" + b"z" * 7)
+        run.idle(m)
+        run.clear(z)
+        run.wait()
+        run.spacing(u, 28)
+        run.idle(20)
+    run.disable(0x80)
+    run.wait()
     run.enable(ALL_TILES)
     run.write()
 
@@ -1413,27 +1431,9 @@ def same_cycle_trials(run, rules, table, tiles, bank_sets):
     run.wait()
 
 
-def same_cycle():
-    # BOTH SWITCHES DUE IN ONE CYCLE
-    # The trials of the channels case at k = 5, where the switches of the two tiles (one on each
-    # channel) are due in one cycle, with the new flows V and Y in two banks and in one bank. Every
-    # switch must stall its tile 6 cycles. With the new flows in one bank the two reads need the
-    # same SRAM in each cycle, and channel 1 starts a cycle later: its tile stalls 7 cycles, so
-    # this case fails on the RTL as it stands. It is not one of the bench's sign-off runs.
-    run = Run("same_cycle", 41)
-    table = ClassTable()
-    table.state_class(1, b"F")
-    rules = RuleImage()
-    rules.state(NUM_STATES - 1, 1, start_any=True, accepting=True)
-    run.ready(100)
-    same_cycle_trials(run, rules, table, 0x21, ((0, 0, 0, 1), (0, 0, 1, 0), (0, 0, 0, 0), (1, 1, 1, 1), (0, 1, 1, 1)))
-    run.enable(ALL_TILES)
-    run.write()
-
-
 RUNS = [workload, counters, switches, clears, configuration, disabled, backpressure, reset,
         next_lane, mixed, channels]
 
 if __name__ == "__main__":
-    for make in RUNS + [states224, same_cycle]:
+    for make in RUNS + [states224]:
         make()
