@@ -160,6 +160,7 @@ module rxe_cluster_dispatch (
   logic                 zero_channel;
   logic [1:0]           committed;
   logic [1:0]           channel_free;
+  logic [1:0]           channel_idle;    // free, and no tile of it is ready to launch
   logic [7:0]           normal_want;
   logic [7:0]           evict_want;
   logic [7:0]           ready_want;
@@ -343,8 +344,8 @@ module rxe_cluster_dispatch (
   assign zero_request = clear_item & new_flow & ~zero_pending;
 
   // LAUNCH CHOICE
-  // A launch is chosen two cycles before its first read (t0) and committed in
-  // the cycle between. Tile t swaps only on channel t mod 2, whose read bus is
+  // A launch is chosen two cycles before its start (t0), the cycle of its first
+  // read, and committed in the cycle between. Tile t swaps only on channel t mod 2, whose read bus is
   // wired to it, and each channel chooses one launch a cycle, round robin over
   // its tiles. A channel may be chosen when its previous start is 8 cycles or
   // more before t0 and no start of it is committed, so a switch whose channel
@@ -354,9 +355,10 @@ module rxe_cluster_dispatch (
   // channel 1 reads each word a cycle ahead, from its commit cycle, so that
   // the two channels read different SRAMs in each cycle. That early read would
   // meet a write-back of that bank whose first word the write delay moved to
-  // the commit cycle; then channel 1's launch waits a cycle. A zero write for a flow clear takes
-  // channel 0 if it is free, else channel 1, ahead of that channel's tiles; it
-  // reads nothing, so the other channel may start a tile's swap beside it.
+  // the commit cycle; then channel 1's launch waits a cycle. A zero write for
+  // a flow clear takes a free channel with no tile ready to launch, channel 0
+  // first, and waits while there is none; it reads nothing, so the other
+  // channel may start a tile's swap beside it.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
       normal_want[t] = lane_valid[t][~head[t]] & (load_wait[t] == 8'd0)
@@ -371,7 +373,8 @@ module rxe_cluster_dispatch (
     for (int c = 0; c < 2; c++) begin
       committed[c] = ((launch_pending & CHANNEL_TILES[c]) != 8'd0) | (zero_pending & (pending_zero_channel == c[0]));
       channel_free[c] = can_start[c] & ~committed[c];
-      want[c] = ready_want & CHANNEL_TILES[c] & {8{channel_free[c] & ~(zero_launch & (zero_channel == c[0]))}};
+      channel_idle[c] = channel_free[c] & ((ready_want & CHANNEL_TILES[c]) == 8'd0);
+      want[c] = ready_want & CHANNEL_TILES[c] & {8{channel_free[c]}};
       above_last[c][0] = 1'b0;
       for (int t = 1; t < 8; t++) begin
         above_last[c][t] = (last_launch[t - 1] & CHANNEL_TILES[c][t - 1]) | above_last[c][t - 1];
@@ -381,8 +384,8 @@ module rxe_cluster_dispatch (
     end
   end
 
-  assign zero_launch = zero_request & (channel_free != 2'b00);
-  assign zero_channel = ~channel_free[0];
+  assign zero_launch = zero_request & (channel_idle != 2'b00);
+  assign zero_channel = ~channel_idle[0];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
