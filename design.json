@@ -53,17 +53,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=counters",
-      "+test=switches",
-      "+test=clears",
-      "+test=config",
-      "+test=disabled",
-      "+test=backpressure",
-      "+test=reset",
-      "+test=nextlane",
-      "+test=random",
-      "+test=channels",
+      "+test=workload +verilator+rand+reset+1",
+      "+test=counters +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=switches +verilator+rand+reset+1",
+      "+test=clears +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=config +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=disabled +verilator+rand+reset+1",
+      "+test=backpressure +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=nextlane +verilator+rand+reset+1",
+      "+test=random +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=channels +verilator+rand+reset+1",
       "+test=reset +test_mode_release"
     ]
   },

@@ -54,16 +54,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload",
-      "+test=counters",
-      "+test=switches",
-      "+test=clears",
-      "+test=config",
-      "+test=disabled",
-      "+test=backpressure",
-      "+test=reset",
-      "+test=nextlane",
-      "+test=random",
+      "+test=workload +verilator+rand+reset+1",
+      "+test=counters +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=switches +verilator+rand+reset+1",
+      "+test=clears +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=config +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=disabled +verilator+rand+reset+1",
+      "+test=backpressure +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=nextlane +verilator+rand+reset+1",
+      "+test=random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset +test_mode_release"
     ]
   },
