@@ -1,11 +1,14 @@
 -- CONSTANTS
 
--- Flows 0 to 2 stand for flow slots with f[0] = 0 and use SRAMs 0 to 5, and flow 3 uses
--- SRAMs 6 to 11. A channel's read meets its own delayed write only with three flows in
--- one bank: the write's flow, the other channel's read and this channel's next read.
+-- Three flows stand for flow slots with f[0] = 0 and use SRAMs 0 to 5, and two use SRAMs
+-- 6 to 11. A channel's read meets its own delayed write only with three flows in one bank:
+-- the write's flow, the other channel's read and this channel's next read. Two flows in
+-- bank 1 let two starts in one cycle read both banks while their write-backs also lie in
+-- both banks, where only the shared write data path of a word number can clash.
 const
   NUM_TILES: 2;
-  NUM_FLOWS: 4;
+  NUM_FLOWS: 5;
+  BANK_ONE_FLOWS: 2;
   NUM_CHANNELS: 2;
   WORDS: 6;
   D: 6;                    -- cycles from the read of word j to the write of word j
@@ -19,16 +22,19 @@ const
   --   2 a write never waits for the other channel's read
   --   3 the read of a flow does not wait for a write of it in flight
   --   4 the outgoing flow and the next lane are released at the start of a swap, not at its deadline
-  --   5 both channels may start in one cycle
+  --   5 both channels may start in one cycle with reads in one bank
   --   6 a channel may start D+1 cycles after its own previous start
+  --   7 channel 1's write does not wait when both channels started in one cycle
   FAULT: 0;
 
 -- TYPES
 
 type
-  FlowId: 0..NUM_FLOWS-1;
+  FlowId: scalarset(NUM_FLOWS);
+  BankId: 0..1;
   TileId: scalarset(NUM_TILES);
   ChannelId: scalarset(NUM_CHANNELS);
+  Cancels: 0..3;           -- which swaps at their deadline are cancelled (see cancelled)
   SramId: 0..NUM_SRAMS-1;
   WordId: 0..WORDS-1;
   Age: 0..LAST_AGE;
@@ -43,8 +49,8 @@ type
   OperationKind: enum { SWAP, ZERO_WRITE };
 
   -- A swap reads word j of its new flow at age j and writes word j of its old flow at age
-  -- D+j, or at D+1+j when its write waits a cycle. A zero write takes a channel like a swap
-  -- that reads nothing.
+  -- D+j, or at D+1+j when its write waits a cycle. A swap into an empty tile writes nothing,
+  -- and a disable's swap-out reads nothing. A zero write takes a channel like a swap-out.
   Operation: record
     valid: boolean;
     kind: OperationKind;
@@ -54,6 +60,7 @@ type
     oldFlow: OptionalFlow;
     late: boolean;               -- the write waits a cycle
     written: WordCount;
+    second: boolean;             -- channel 1's start in a cycle in which both channels started
   end;
 
   ChannelState: record
@@ -69,7 +76,10 @@ type
 
 -- STATE
 
+-- Each flow's bank is set at the start and never changes. Kept in the state, it lets
+-- symmetry reduction treat the flows of one bank alike.
 var
+  flowBank: array[FlowId] of BankId;
   channel: array[ChannelId] of ChannelState;
   tile: array[TileId] of TileState;
   clearRequest: OptionalFlow;    -- store-side flow clear waiting for its zero write
@@ -84,7 +94,7 @@ end;
 
 function bank(f: FlowId): SramId;
 begin
-  return 6 * (f / 3);
+  return 6 * flowBank[f];
 end;
 
 -- Until its deadline has passed a swap can still be cancelled, so its tile keeps
@@ -126,11 +136,22 @@ begin
     | (FAULT = 6 & channel[c].sinceStart = D + 1);
 end;
 
+-- A tile with a flow in its next lane swaps to it. A tile with none may swap out its
+-- flow for a disable. Its next lane stays closed until the swap's deadline has passed.
 function swapCanStart(t: TileId; c: ChannelId): boolean;
 begin
-  return tile[t].request.valid
-    & channelCanStart(c)
-    & (FAULT = 3 | !writeBusy[tile[t].request.flow]);
+  return channelCanStart(c)
+    & ((tile[t].request.valid & (FAULT = 3 | !writeBusy[tile[t].request.flow]))
+       | (tile[t].current.valid & nextLaneFree(t)));
+end;
+
+-- Two reads that start in one cycle in one bank would meet in the SRAM of word 0.
+function readsClash(t: TileId; u: TileId): boolean;
+begin
+  return FAULT != 5
+    & tile[t].request.valid
+    & tile[u].request.valid
+    & bank(tile[t].request.flow) = bank(tile[u].request.flow);
 end;
 
 function zeroWriteCanStart(c: ChannelId): boolean;
@@ -140,8 +161,9 @@ begin
     & !writeBusy[clearRequest.flow];
 end;
 
--- The one operation whose deadline falls in this cycle: its old flow's last byte
--- must have been taken by the tile by now (cycle s-2 of the tile's swap).
+-- An operation whose deadline falls in this cycle: its old flow's last byte must have
+-- been taken by the tile by now (cycle s-2 of the tile's swap). When both channels
+-- started in one cycle, each feed confirms or cancels its own swap.
 function deadlineChannel(c: ChannelId): boolean;
 begin
   return channel[c].readOperation.valid
@@ -150,9 +172,23 @@ begin
     & channel[c].readOperation.oldFlow.valid;
 end;
 
-function cancelAllowed(cancel: boolean): boolean;
+-- Bit 0 of cancels cancels a lone start or channel 0's start of a pair, and bit 1
+-- channel 1's start of a pair.
+function cancelled(cancels: Cancels; c: ChannelId): boolean;
 begin
-  return !cancel | exists c: ChannelId do deadlineChannel(c) endexists;
+  if !deadlineChannel(c) then
+    return false;
+  elsif channel[c].readOperation.second then
+    return cancels / 2 = 1;
+  else
+    return cancels % 2 = 1;
+  end;
+end;
+
+function cancelAllowed(cancels: Cancels): boolean;
+begin
+  return (cancels % 2 = 0 | exists c: ChannelId do deadlineChannel(c) & !channel[c].readOperation.second endexists)
+    & (cancels / 2 = 0 | exists c: ChannelId do deadlineChannel(c) & channel[c].readOperation.second endexists);
 end;
 
 -- CYCLE
@@ -173,6 +209,7 @@ begin
   channel[c].readOperation.newFlow := newFlow;
   channel[c].readOperation.oldFlow := oldFlow;
   channel[c].readOperation.written := 0;
+  channel[c].readOperation.second := false;
   channel[c].sinceStart := 0;
   if oldFlow.valid then
     writeBusy[oldFlow.flow] := true;
@@ -194,7 +231,9 @@ end;
 
 procedure startSwap(t: TileId; c: ChannelId);
 begin
-  assert !writeInFlight(tile[t].request.flow) "read of a flow while a write of it is in flight";
+  if tile[t].request.valid then
+    assert !writeInFlight(tile[t].request.flow) "read of a flow while a write of it is in flight";
+  end;
   startOperation(c, SWAP, tile[t].request, tile[t].current);
   channel[c].readOperation.tile := t;
   tile[t].current := tile[t].request;
@@ -213,12 +252,21 @@ begin
   clearRequest.valid := false;
 end;
 
-procedure cycle(cancel: boolean);
+-- Whether the channel's last read is in this cycle, with a write-back to follow
+function writeDue(c: ChannelId): boolean;
+begin
+  return channel[c].readOperation.valid
+    & channel[c].readOperation.age = D - 1
+    & channel[c].readOperation.oldFlow.valid;
+end;
+
+procedure cycle(cancels: Cancels);
 var
   access: array[SramId] of 0..2*NUM_CHANNELS;
   wordWrites: array[WordId] of 0..NUM_CHANNELS;
   operation: Operation;
   word: WordId;
+  due: array[ChannelId] of boolean;
 begin
   -- SRAM ACCESSES
   for s: SramId do
@@ -244,31 +292,35 @@ begin
       channel[c].writeOperation.written := channel[c].writeOperation.written + 1;
     end;
   end;
-  for s: SramId do
-    assert access[s] <= 1 "two accesses to one SRAM in one cycle";
-  end;
-  -- The two SRAMs of one word number share a write data path
+  -- The two SRAMs of one word number share a write data path. Two writes to one SRAM
+  -- are also two writes of one word number, so this check comes first.
   for w: WordId do
     assert wordWrites[w] <= 1 "two writes of one word number in one cycle";
+  end;
+  for s: SramId do
+    assert access[s] <= 1 "two accesses to one SRAM in one cycle";
   end;
 
   -- DEADLINE
   -- A late last byte cancels the swap before any word reaches the tile or the store;
   -- the tile keeps its flow and the request waits for a later start.
-  if cancel then
-    for c: ChannelId do
-      if deadlineChannel(c) then
-        operation := channel[c].readOperation;
-        assert operation.age + 2 < D "cancel after a word has moved";
-        tile[operation.tile].current := operation.oldFlow;
-        tile[operation.tile].request := operation.newFlow;
-        writeBusy[operation.oldFlow.flow] := false;
-        clearOperation(channel[c].readOperation);
-      end;
+  for c: ChannelId do
+    if cancelled(cancels, c) then
+      operation := channel[c].readOperation;
+      assert operation.age + 2 < D "cancel after a word has moved";
+      tile[operation.tile].current := operation.oldFlow;
+      tile[operation.tile].request := operation.newFlow;
+      writeBusy[operation.oldFlow.flow] := false;
+      clearOperation(channel[c].readOperation);
     end;
   end;
 
   -- ADVANCE
+  -- When both channels started in one cycle, both would write word j in one cycle on the
+  -- write data path of word number j, so channel 1's write waits a cycle.
+  for c: ChannelId do
+    due[c] := writeDue(c);
+  end;
   for c: ChannelId do
     if channel[c].writeOperation.valid then
       if channel[c].writeOperation.written = WORDS then
@@ -284,12 +336,23 @@ begin
         if channel[c].readOperation.oldFlow.valid then
           assert !channel[c].writeOperation.valid "write bus busy";
           channel[c].writeOperation := channel[c].readOperation;
+          -- From its last read on, a zero write is handled like a swap-out, so its kind is dropped.
+          undefine channel[c].writeOperation.kind;
+          undefine channel[c].writeOperation.tile;
+          undefine channel[c].writeOperation.newFlow;
+          undefine channel[c].writeOperation.second;
           channel[c].writeOperation.age := D;
-          channel[c].writeOperation.late := false;
+          channel[c].writeOperation.late := FAULT != 7
+            & channel[c].readOperation.second
+            & exists d: ChannelId do d != c & due[d] endexists;
         end;
         clearOperation(channel[c].readOperation);
       else
         channel[c].readOperation.age := channel[c].readOperation.age + 1;
+        -- Past the deadline the tile no longer matters
+        if channel[c].readOperation.age > 1 then
+          undefine channel[c].readOperation.tile;
+        end;
       end;
     end;
     if channel[c].sinceStart < RESTART then
@@ -301,7 +364,14 @@ end;
 -- START
 
 startstate
+var
+  count: 0..NUM_FLOWS;
 begin
+  count := 0;
+  for f: FlowId do
+    flowBank[f] := (count < NUM_FLOWS - BANK_ONE_FLOWS ? 0 : 1);
+    count := count + 1;
+  end;
   for c: ChannelId do
     clearOperation(channel[c].readOperation);
     clearOperation(channel[c].writeOperation);
@@ -344,55 +414,46 @@ end;
 
 -- CLOCK
 
--- At most one start a cycle, on either channel
-ruleset cancel: boolean do
+-- A zero write starts alone. Both channels start swaps in one cycle unless both read
+-- flows of one bank.
+ruleset cancels: Cancels do
   rule "cycle without start"
-    cancelAllowed(cancel)
+    cancelAllowed(cancels)
   ==>
   begin
-    cycle(cancel);
+    cycle(cancels);
   end;
 
   ruleset t: TileId; c: ChannelId do
     rule "cycle with swap start"
-      cancelAllowed(cancel) & swapCanStart(t, c)
+      cancelAllowed(cancels) & swapCanStart(t, c)
     ==>
     begin
       startSwap(t, c);
-      cycle(cancel);
+      cycle(cancels);
     end;
   end;
 
   ruleset c: ChannelId do
     rule "cycle with zero write start"
-      cancelAllowed(cancel) & zeroWriteCanStart(c)
+      cancelAllowed(cancels) & zeroWriteCanStart(c)
     ==>
     begin
       startZeroWrite(c);
-      cycle(cancel);
+      cycle(cancels);
     end;
   end;
 
-  -- Two starts in one cycle, for FAULT 5 only
-  ruleset t: TileId; c: ChannelId; d: ChannelId do
-    rule "cycle with swap and zero write starts"
-      FAULT = 5 & c != d & cancelAllowed(cancel) & swapCanStart(t, c) & zeroWriteCanStart(d)
-    ==>
-    begin
-      startSwap(t, c);
-      startZeroWrite(d);
-      cycle(cancel);
-    end;
-  end;
-
+  -- Channel d stands for channel 1
   ruleset t: TileId; u: TileId; c: ChannelId; d: ChannelId do
-    rule "cycle with two swap starts"
-      FAULT = 5 & t != u & c != d & cancelAllowed(cancel) & swapCanStart(t, c) & swapCanStart(u, d)
+    rule "cycle with swap starts on both channels"
+      t != u & c != d & cancelAllowed(cancels) & swapCanStart(t, c) & swapCanStart(u, d) & !readsClash(t, u)
     ==>
     begin
       startSwap(t, c);
       startSwap(u, d);
-      cycle(cancel);
+      channel[d].readOperation.second := true;
+      cycle(cancels);
     end;
   end;
 end;
@@ -431,24 +492,24 @@ cover "two swaps of one channel with equal f[0] in flight"
 cover "a swap waits for a write of its new flow"
   exists t: TileId do tile[t].request.valid & writeBusy[tile[t].request.flow] endexists;
 
-cover "a zero write and a swap on different channels"
+cover "a zero write starts while the other channel writes back"
   exists c: ChannelId do
     exists d: ChannelId do
       c != d
-      & channel[c].writeOperation.valid & channel[c].writeOperation.kind = ZERO_WRITE
-      & channel[d].writeOperation.valid & channel[d].writeOperation.kind = SWAP
+      & channel[c].readOperation.valid & channel[c].readOperation.kind = ZERO_WRITE
+      & channel[d].writeOperation.valid
     endexists
   endexists;
 
 cover "a write waits a cycle for the other channel's read"
   exists c: ChannelId do
-    channel[c].writeOperation.valid & channel[c].writeOperation.late
-  endexists;
-
-cover "a zero write waits a cycle for the other channel's read"
-  exists c: ChannelId do
-    channel[c].writeOperation.valid & channel[c].writeOperation.late
-    & channel[c].writeOperation.kind = ZERO_WRITE
+    exists d: ChannelId do
+      c != d
+      & channel[c].writeOperation.valid & channel[c].writeOperation.late
+      & channel[d].readOperation.valid & channel[d].readOperation.newFlow.valid
+      & channel[d].readOperation.age + D = channel[c].writeOperation.age
+      & bank(channel[d].readOperation.newFlow.flow) = bank(channel[c].writeOperation.oldFlow.flow)
+    endexists
   endexists;
 
 cover "a channel reads the bank of its own delayed write"
@@ -456,4 +517,47 @@ cover "a channel reads the bank of its own delayed write"
     channel[c].writeOperation.valid & channel[c].writeOperation.late
     & channel[c].readOperation.valid & channel[c].readOperation.newFlow.valid
     & bank(channel[c].readOperation.newFlow.flow) = bank(channel[c].writeOperation.oldFlow.flow)
+  endexists;
+
+cover "swaps on both channels read both banks in one cycle"
+  exists c: ChannelId do
+    exists d: ChannelId do
+      c != d
+      & channel[c].readOperation.valid & channel[c].readOperation.newFlow.valid
+      & channel[d].readOperation.valid & channel[d].readOperation.newFlow.valid
+      & channel[c].readOperation.age = channel[d].readOperation.age
+      & bank(channel[c].readOperation.newFlow.flow) != bank(channel[d].readOperation.newFlow.flow)
+    endexists
+  endexists;
+
+cover "a swap-out and a swap start in one cycle"
+  exists c: ChannelId do
+    exists d: ChannelId do
+      c != d
+      & channel[c].readOperation.valid & channel[c].readOperation.kind = SWAP
+      & !channel[c].readOperation.newFlow.valid
+      & channel[d].readOperation.valid & channel[d].readOperation.newFlow.valid
+      & channel[c].readOperation.age = channel[d].readOperation.age
+    endexists
+  endexists;
+
+cover "both channels write back after one start cycle, channel 1 a cycle later"
+  exists c: ChannelId do
+    exists d: ChannelId do
+      c != d
+      & channel[c].writeOperation.valid & channel[d].writeOperation.valid
+      & channel[d].writeOperation.late
+      & channel[c].writeOperation.age = channel[d].writeOperation.age
+    endexists
+  endexists;
+
+cover "both write-backs of one start cycle lie in two banks"
+  exists c: ChannelId do
+    exists d: ChannelId do
+      c != d
+      & channel[c].writeOperation.valid & channel[d].writeOperation.valid
+      & channel[d].writeOperation.late
+      & channel[c].writeOperation.age = channel[d].writeOperation.age
+      & bank(channel[c].writeOperation.oldFlow.flow) != bank(channel[d].writeOperation.oldFlow.flow)
+    endexists
   endexists;
