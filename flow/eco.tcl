@@ -291,6 +291,22 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_eco.spef
 read_extraction $build/6_eco.spef
 set repaired_violations [eco_summary $summary repaired]
+
+# FLAVOUR SWAPS ON THE NEW ROUTE
+# The new route leaves near misses that the swaps before the repair did not see. On the routed
+# cluster of run cluster-twenty-first-pass this stage cleared its 3 slew pins and raised hold at FF
+# from +0.2 to +13.9 ps, but its new route read -6.7 ps at SS on tile 2's feed (cv_ready to
+# slot_keep[19], through R cells), and the rule below kept the routed database with its slew pins.
+# The same swaps, which keep every wire and so the extraction just read, run before the rule at
+# the levels that set eco_route_swaps.
+if {[info exists eco_route_swaps] && $eco_route_swaps} {
+  set reswapped [flavour_swaps $setup_margin $swap_hold_guard]
+  puts $summary "flavour swaps on the new route $reswapped"
+  if {$reswapped > 0} {
+    write_db $build/6_eco.odb
+    set repaired_violations [eco_summary $summary reswapped]
+  }
+}
 report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $reports/eco_setup_after.txt
 report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded > $reports/eco_hold_after.txt
 set channel [open $reports/eco_drc.rpt]

@@ -44,6 +44,8 @@ set slew_margin 30
 # Slew margin of the ECO's repair, percent: in run cluster-ninth-pass the ECO met the slew limit on
 # its estimates, and after its detailed route 16 pins at SS read up to 0.347 ns against 0.32 ns
 set eco_slew_margin 20
+# The ECO's flavour swaps run again on its new route before its acceptance rule (flow/eco.tcl)
+set eco_route_swaps 1
 
 # ROUTING
 set route_adjustments {M2-M7 0.15}
