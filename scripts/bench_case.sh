@@ -32,7 +32,7 @@ rtl=$(for file in $rtl; do
     echo "$file"
   fi
 done)
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+if ! verilator --binary --timing --x-initial unique --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-TIMESCALEMOD -j 4 --Mdir "$out/obj" --top-module rxe_cluster_tb -o bench \
     tb/models/*.v $rtl tb/rxe_cluster_tb.sv > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
