@@ -266,3 +266,54 @@ reading. Each is a case that a check or a run now covers.
        on-chip variation on the unshared tree; the integration notes give what the chip's tree
        matches.
      - ``make measure`` (the cluster's mean insertion); sign-off's clock figures in each record
+
+Per-channel launches
+--------------------
+
+The change that lets each swap channel choose its own launch, with channel 1's early read when
+both channels start in one cycle with flows of one bank, was reviewed the same way: reviewers who
+had no part in it were given the requirements and the changed plan. The first reading was of the
+plan before the early read; the second, of the plan with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - A zero write for a flow clear started alone, so it held a tile launch of the other channel
+       chosen in the same cycle: that tile started a cycle later and stalled 7 cycles with its
+       channel free.
+     - A zero write holds only the launches of the channel that it takes; the other channel may
+       start a swap beside it, and channel 1's write waits a cycle when both writes are due
+       together.
+     - ``channels`` run: flow clears swept over 24 cycles beside a switch of one tile on channel
+       1 (fails once, 29 cycles against 28, with the zero write holding both channels)
+   * - P2
+     - medium
+     - The swap model still allowed one start a cycle over both channels and counted two starts
+       in one cycle as a wrong rule; it did not check the shared write data path of a word
+       number, which two same-cycle write-backs in two banks would share.
+     - The swap model allows what the RTL starts and checks one write of each word number a
+       cycle (Protocol decisions in the plan give the model's rules and its wrong rules).
+     - ``make model``
+   * - P3
+     - low
+     - A stream of flow clears, two or more every 8 cycles, gives every channel start to zero
+       writes, since a zero write goes ahead of tile swaps; a tile whose next lane waits is not
+       launched while the clears last. The 64-cycle wait limit does not apply to it.
+     - None: the clears stall the stream behind them, so the wait ends with the clears. Left as
+       it is.
+     - Not covered by a run
+   * - P4
+     - low
+     - The plan's feed section said a tile stalls 6 cycles "when a channel is free"; a tile uses
+       only channel t mod 2. The size table in the plan predates the change.
+     - The feed section says "its channel"; the size table is taken from the first layout of
+       the change.
+     - The plan

@@ -204,8 +204,10 @@ Throughput
 
 Each tile matches one byte a cycle. A flow switch stalls its tile 6 cycles when its swap channel
 is free, that is when the channel's previous start is 8 cycles or more before the switch's
-start, whatever the other channel is doing. One swap starts a cycle, so when the switches of two
-tiles are due in one cycle, one of them stalls its tile 7 cycles.
+start, whatever the other channel is doing, with one exception: when tiles on the two channels
+are due to switch in one cycle, both new flows lie in one bank (their slots have the same lowest
+bit), and a write-back into that bank started 8 cycles before the switches and was moved a cycle
+by the write delay (below), the tile on channel 1 starts a cycle later and stalls 7 cycles.
 The peak workload (every byte a body byte of all 12 counters, flows switching every 64
 bytes, 8 interleaved flows drawn from 512 slots; the eight flows send full beats in a fixed round,
 one beat each, and each is replaced by a flow of a new slot after its 64th byte, at a different
@@ -237,11 +239,20 @@ Reports of one flow across a switch             F is loaded again only when no r
                                                 is left in its previous tile or merge slot
 Two reports in one cycle at the merge           Round robin over 8 tile slots and the
                                                 configuration slot; the order is free
-Two switches due in one cycle                   One starts a cycle later (round robin over the
-                                                tiles); its tile stalls 7 cycles
-Swap read starting 6 cycles after the other    The other channel's write-back waits one
-channel's swap, of a flow whose slot has the    cycle; the read and the switch are unchanged
-lowest bit of the flow that it writes back
+Switches due in one cycle on both channels      Both start in that cycle, and channel 1's
+                                                write-back waits one cycle; if both new flows
+                                                lie in one bank, channel 1 reads its flow a
+                                                cycle ahead; the exception under Throughput
+                                                starts channel 1's swap a cycle later
+Zero write and other channel's switch due       Both start in that cycle; channel 1's write
+                                                waits one cycle
+Switches due in one cycle on one channel        One starts (round robin over the channel's
+                                                tiles); the other starts when the channel may
+                                                restart, 8 cycles later at the earliest
+Read 6 cycles after the other channel's start   If the flow read lies in the bank of the flow
+                                                that the other channel writes back, that
+                                                write-back waits one cycle; the read and the
+                                                switch are unchanged
 Two SRAM accesses in one cycle                  Never: the swap schedule excludes it
 ==============================================  ===========================================
 

@@ -187,7 +187,7 @@ Context swap
 ~~~~~~~~~~~~
 
 A swap moves six 128-bit words in and six out in consecutive cycles. The tile takes no byte
-during it, so a switch costs 6 update cycles. The offset, flow slot and flags are part of the
+during it, so a switch costs 6 update cycles (7 in the one exception under Swap channels). The offset, flow slot and flags are part of the
 context. The exact cycle timing is in the interface specification.
 
 Cluster
@@ -235,7 +235,8 @@ the swap model). Writing the models fixed these rules, which the RTL follows:
   becomes a zero write.
 - A zero write takes a channel like a swap without a read: it starts under the restart rule and
   writes word j at t0+D+j, or a cycle later under the write delay (below).
-- One operation starts a cycle, over both channels. A write that the write delay moves stays in
+- Each channel starts at most one operation a cycle, and the two channels may start in one
+  cycle: two swaps, or a zero write and a swap. A write that the write delay moves stays in
   flight for the rule above, from the swap's start until its last word is written.
 - A clear marker takes a lane entry. At the head of the lane it makes the tile load zeros
   (``ctx_clear``) without a swap channel. The 64-cycle wait limit counts markers like beats.
@@ -279,23 +280,34 @@ the channel that reads or writes it, and the two SRAMs of one word number (one i
 share one write data path. Each channel has its own read capture, read bus, write and hold
 registers.
 
-The dispatcher chooses one launch a cycle, so two channels never start in one cycle. A channel
-restarts 8 cycles after its previous start at the earliest, so it never starts exactly D cycles
-after its own previous start, nor 7 cycles after it, where its read of word j would meet its own
-delayed write of word j (below). A switch whose channel is free therefore starts in the cycle in
-which its feed is ready, whatever the other channel is doing, and stalls its tile 6 cycles.
-Two switches due in one cycle cannot both start in it: one of them starts a cycle later and
-stalls its tile 7 cycles.
+The dispatcher chooses one launch a cycle for each channel, and the two channels may start in
+one cycle. When they do and both read flows of one bank, whose words lie in the same six SRAMs,
+channel 1 reads word j a cycle ahead, at t0-1+j, from its commit cycle; the word waits a cycle
+in channel 1's late register, between the capture and the bus registers, and reaches the tile in
+the same cycle as a word read at t0+j. In each cycle the two channels then read words j+1 and j,
+in different SRAMs. A channel restarts 8 cycles after its previous start at the earliest, so it
+never starts exactly D cycles after its own previous start, nor 7 cycles after it, where its
+read of word j would meet its own delayed write of word j (below). A switch whose channel is free
+therefore starts in the cycle in which its feed is ready, whatever the other channel is doing,
+and stalls its tile 6 cycles. The one exception: both channels also started at t0-8, both with
+write-backs, so channel 1's write-back waits a cycle (below) and writes word j at t0-1+j; if that
+flow lies in the bank of both new flows, channel 1's early read of word j would meet it in one
+SRAM, so channel 1 starts a cycle later and stalls its tile 7 cycles. The dispatcher sees that
+write's wait at the choice, in t0-2. This misses the requirements' 6 cycles.
 
-Two accesses in one cycle touch one word number only when a channel starts a read exactly D
-cycles after the other channel's start: its read of word j falls in the cycle of the other
-channel's write of word j. If the two flows lie in one bank they meet in one SRAM, so the earlier
-channel's write waits one cycle (the write delay) and takes its words from its hold register:
-word j is written at t0+D+1+j. The read and the switch's stall are unchanged. The moved write
-meets no other access, since the later channel's reads are one word ahead of it and the earlier
-channel starts again 8 cycles after t0 at the earliest, and it stays pending for the ownership
-rules until it begins. The store's zero writes for flow clears start on channel 0 when it may
-start, else on channel 1, and move under the write delay like write-backs. An assertion on every
+Two accesses in one cycle touch one word number in three cases: the early read against a moved
+write of channel 1 (the exception above), and the two below. When a channel starts a read
+exactly D cycles after the other channel's start, its read of word j falls in the cycle of the
+other channel's write of word j; if the two flows lie in one bank they meet in one SRAM, so the
+earlier channel's write waits one cycle (the write delay) and takes its words from its hold
+register: word j is written at t0+D+1+j. When both channels started in one cycle, both would
+write word j at t0+D+j on the shared write data path of word number j, so channel 1's write
+waits one cycle in the same way. The reads and the switches' stalls are unchanged. The moved
+write meets no other access but that early read, since the other channel's reads or writes are
+one word ahead of it and neither channel starts again before t0+8, and it stays pending for the
+ownership rules until it begins. The store's zero writes for flow clears take a channel that may
+start and has no tile ready to launch, channel 0 first, and move under the write delay like
+write-backs. An assertion on every
 SRAM checks at most one access a cycle, and one on the write data paths checks at most one write
 of each word number a cycle.
 
@@ -308,12 +320,13 @@ Dispatcher and feed rules
 - A tile is idle when neither lane holds a flow. Otherwise the tile whose last beat is oldest
   wins (markers count); after reset tile 0 counts as oldest.
 - Tile t swaps on channel t mod 2, so each tile's ``ctx_in`` is a plain wire from its channel's
-  read bus. One launch is chosen a cycle, round robin over the ready tiles whose channel may
-  start (above). A zero write goes
-  ahead of tile swaps, and a beat for a tile's current lane goes ahead of that tile's launch
-  unless the lane is closed.
-- A launch is chosen two cycles before its first read, with a commit cycle between. The read
-  starts at t0 and ``ctx_start`` reaches the tile at s = t0+3; the old flow's last byte is offered
+  read bus. Each channel that may start (above) chooses one launch a cycle, round robin over its
+  ready tiles; when both launches read flows of one bank, channel 1's reads a cycle ahead (above).
+  A zero write takes a channel that may start and has no tile ready to launch, channel 0 first,
+  and waits while there is none; a beat for a tile's current lane goes ahead of that tile's
+  launch unless the lane is closed.
+- A launch is chosen two cycles before its start t0, with a commit cycle between. The read
+  starts at t0 (at t0-1, in the commit cycle, for channel 1's early read) and ``ctx_start`` reaches the tile at s = t0+3; the old flow's last byte is offered
   in t0+1, and if it is not taken then, the swap is cancelled at t0+2 (no ``ctx_start``, no write)
   and retried later. The first new byte is offered from s+3 and is taken at s+5 at the earliest.
   Two ``ctx_start`` of one tile are at least 8 cycles apart.
@@ -344,7 +357,8 @@ Feeds
 
 Each feed has a current lane and a next lane, 4 beats in all, a byte serializer that skips bytes
 with TKEEP 0, the class table and the ``cv_`` output register. It requests a swap ahead of the
-current lane's last byte so that the tile stalls exactly 6 cycles when a channel is free: the
+current lane's last byte so that the tile stalls exactly 6 cycles when its channel is free (but
+for the exception under Swap channels): the
 request goes out in the cycle before the serializer takes the lane's last byte from the pool, so
 that a launch picked in the next cycle reaches the feed as that byte enters C and offers it in
 t0+1, the cycle in which it would be offered without a swap. Each beat slot also keeps a flag that at most one of its bytes is left, written with the byte mask, so
@@ -577,8 +591,10 @@ expected reports. One cluster testbench, written from this specification and the
 specification, runs at most 12 runs in at most 40 s on RTL and checks every report, per flow in
 order. The ``workload`` run is the peak workload and prints ``FIGURE stream_bytes_per_kcycle N``.
 Directed runs cover counters, switches, clears, configuration and its errors, disabled tiles,
-back-pressure and reset. Assertions in the RTL cover the 6-cycle swap stall, the SRAM access rule
-and the ownership rules. A formal proof covers the offset wrap, which no bench run reaches. Two
+back-pressure and reset. The runs that swap contexts start from a power-up at all ones or at
+random values over fixed seeds, so that a register that nothing writes cannot pass for one that
+holds 0. Assertions in the RTL cover the 6-cycle swap stall, the SRAM access rule, the shared
+write data paths and the ownership rules. A formal proof covers the offset wrap, which no bench run reaches. Two
 Murphi models check the ownership protocol and the swap pipeline before the dispatcher RTL. The
 scan shift simulation flushes every cluster chain on the final netlists.
 
@@ -597,5 +613,9 @@ channel's read bus last held. That content reaches no port of the cluster, as re
   (offset, wrap and rescan flags). The anchor and the counters' exit flags are computed from the
   loaded words and the rule image, and the flow slot comes from ``ctx_flow``.
 
-So a bench, which sees only the cluster's ports, cannot catch a lost clear there. In the RTL the
-scan outputs are tied low; only the scan chains of a laid-out netlist show the registers.
+So a bench, which sees only the cluster's ports, cannot catch a clear that is lost while
+``launch_clear`` holds 0. Removing the register's only write leaves it at its power-up value; at 1
+every swap loads zeros, and a flow that comes back to a tile reports wrong offsets. The bench's
+runs that start from all ones (``workload``, ``switches``, ``disabled``, ``nextlane`` and
+``channels``) catch that. In the RTL the scan outputs are tied low; only the scan chains of a
+laid-out netlist show the registers.
