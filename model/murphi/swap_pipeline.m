@@ -4,7 +4,9 @@
 -- 6 to 11. A channel's read meets its own delayed write only with three flows in one bank:
 -- the write's flow, the other channel's read and this channel's next read. Two flows in
 -- bank 1 let two starts in one cycle read both banks while their write-backs also lie in
--- both banks, where only the shared write data path of a word number can clash.
+-- both banks, where only the shared write data path of a word number can clash. Three
+-- flows in bank 0 let a moved write-back meet two reads of its bank in one start cycle,
+-- where channel 1's early read must give way.
 const
   NUM_TILES: 2;
   NUM_FLOWS: 5;
@@ -15,6 +17,7 @@ const
   RESTART: 8;              -- cycles from a channel's start to its next start, at least
   NUM_SRAMS: 12;
   LAST_AGE: D + WORDS;     -- age of the last word of a write that waits a cycle
+  EARLY_AGE: -1;           -- age of the first read of a start that reads a cycle ahead
 
   -- Deliberately wrong rules, to show that the checks catch them:
   --   0 none
@@ -22,9 +25,11 @@ const
   --   2 a write never waits for the other channel's read
   --   3 the read of a flow does not wait for a write of it in flight
   --   4 the outgoing flow and the next lane are released at the start of a swap, not at its deadline
-  --   5 both channels may start in one cycle with reads in one bank
+  --   5 both channels may start in one cycle with reads in one bank, neither reading early
   --   6 a channel may start D+1 cycles after its own previous start
-  --   7 channel 1's write does not wait when both channels started in one cycle
+  --   7 channel 1's write does not wait when two swaps started in one cycle
+  --   8 channel 1 reads early even when a moved write-back of its bank begins in that cycle
+  --   9 channel 1's write does not wait when a zero write and a swap started in one cycle
   FAULT: 0;
 
 -- TYPES
@@ -37,7 +42,7 @@ type
   Cancels: 0..3;           -- which swaps at their deadline are cancelled (see cancelled)
   SramId: 0..NUM_SRAMS-1;
   WordId: 0..WORDS-1;
-  Age: 0..LAST_AGE;
+  Age: EARLY_AGE..LAST_AGE;
   SinceStart: 0..RESTART;  -- saturates
   WordCount: 0..WORDS;
 
@@ -51,6 +56,8 @@ type
   -- A swap reads word j of its new flow at age j and writes word j of its old flow at age
   -- D+j, or at D+1+j when its write waits a cycle. A swap into an empty tile writes nothing,
   -- and a disable's swap-out reads nothing. A zero write takes a channel like a swap-out.
+  -- An early read starts at age -1 and reads word j at age j-1. Its words wait a cycle in
+  -- the late register, so the tile, the deadline and the write-back keep their ages.
   Operation: record
     valid: boolean;
     kind: OperationKind;
@@ -61,6 +68,8 @@ type
     late: boolean;               -- the write waits a cycle
     written: WordCount;
     second: boolean;             -- channel 1's start in a cycle in which both channels started
+    early: boolean;              -- reads a cycle ahead of its start
+    partner: TileId;             -- at age -1, the tile that channel 0 starts next cycle
   end;
 
   ChannelState: record
@@ -129,11 +138,45 @@ begin
   endexists;
 end;
 
+-- Whether the channel may start in this cycle or, with ahead, in the next
+function channelCanStartIn(c: ChannelId; ahead: boolean): boolean;
+var
+  since: 0..RESTART+1;
+begin
+  since := channel[c].sinceStart + (ahead ? 1 : 0);
+  return since >= RESTART
+    | (FAULT = 1 & since = D)
+    | (FAULT = 6 & since = D + 1);
+end;
+
 function channelCanStart(c: ChannelId): boolean;
 begin
-  return channel[c].sinceStart >= RESTART
-    | (FAULT = 1 & channel[c].sinceStart = D)
-    | (FAULT = 6 & channel[c].sinceStart = D + 1);
+  return channelCanStartIn(c, false);
+end;
+
+function otherChannel(c: ChannelId): ChannelId;
+begin
+  for d: ChannelId do
+    if d != c then
+      return d;
+    end;
+  end;
+  error "a single channel";
+end;
+
+function otherTile(t: TileId): TileId;
+begin
+  for u: TileId do
+    if u != t then
+      return u;
+    end;
+  end;
+  error "a single tile";
+end;
+
+function readCanStart(t: TileId): boolean;
+begin
+  return tile[t].request.valid & (FAULT = 3 | !writeBusy[tile[t].request.flow]);
 end;
 
 -- A tile with a flow in its next lane swaps to it. A tile with none may swap out its
@@ -141,8 +184,51 @@ end;
 function swapCanStart(t: TileId; c: ChannelId): boolean;
 begin
   return channelCanStart(c)
-    & ((tile[t].request.valid & (FAULT = 3 | !writeBusy[tile[t].request.flow]))
-       | (tile[t].current.valid & nextLaneFree(t)));
+    & (readCanStart(t) | (tile[t].current.valid & nextLaneFree(t)));
+end;
+
+-- A channel's write-back that the write delay moved, with word 0 in this cycle. It
+-- shows in the dispatcher as write_wait two cycles before the start.
+function movedWriteBegins(c: ChannelId): boolean;
+begin
+  return channel[c].writeOperation.valid
+    & channel[c].writeOperation.late
+    & channel[c].writeOperation.age = D + 1;
+end;
+
+-- Two starts in the next cycle, tile t on channel c and tile u on channel d, whose
+-- reads lie in one bank. Channel d reads early, from this cycle, and its read sequence
+-- must be free now.
+function earlyPairCanStart(t: TileId; u: TileId; c: ChannelId; d: ChannelId): boolean;
+begin
+  return t != u
+    & c != d
+    & channelCanStartIn(c, true)
+    & channelCanStartIn(d, true)
+    & !channel[d].readOperation.valid
+    & readCanStart(t)
+    & readCanStart(u)
+    & bank(tile[t].request.flow) = bank(tile[u].request.flow);
+end;
+
+-- The early read would meet a moved write-back of its bank in the SRAM of each word,
+-- so channel 1's start waits a cycle instead.
+function earlyClash(u: TileId): boolean;
+begin
+  return exists e: ChannelId do
+    movedWriteBegins(e)
+    & bank(channel[e].writeOperation.oldFlow.flow) = bank(tile[u].request.flow)
+  endexists;
+end;
+
+-- Channel 1 read early in the last cycle, and channel 0's start is due in this one.
+function startCommitted(): boolean;
+begin
+  return exists d: ChannelId do
+    channel[d].readOperation.valid
+    & channel[d].readOperation.early
+    & channel[d].readOperation.age = 0
+  endexists;
 end;
 
 -- Two reads that start in one cycle in one bank would meet in the SRAM of word 0.
@@ -199,17 +285,18 @@ begin
   operation.valid := false;
 end;
 
-procedure startOperation(c: ChannelId; kind: OperationKind; newFlow: OptionalFlow; oldFlow: OptionalFlow);
+procedure startOperation(c: ChannelId; kind: OperationKind; newFlow: OptionalFlow; oldFlow: OptionalFlow; early: boolean);
 begin
   assert !channel[c].readOperation.valid "read bus busy";
   undefine channel[c].readOperation;
   channel[c].readOperation.valid := true;
   channel[c].readOperation.kind := kind;
-  channel[c].readOperation.age := 0;
+  channel[c].readOperation.age := (early ? EARLY_AGE : 0);
   channel[c].readOperation.newFlow := newFlow;
   channel[c].readOperation.oldFlow := oldFlow;
   channel[c].readOperation.written := 0;
-  channel[c].readOperation.second := false;
+  channel[c].readOperation.second := early;
+  channel[c].readOperation.early := early;
   channel[c].sinceStart := 0;
   if oldFlow.valid then
     writeBusy[oldFlow.flow] := true;
@@ -229,12 +316,12 @@ begin
   end;
 end;
 
-procedure startSwap(t: TileId; c: ChannelId);
+procedure startSwap(t: TileId; c: ChannelId; early: boolean);
 begin
   if tile[t].request.valid then
     assert !writeInFlight(tile[t].request.flow) "read of a flow while a write of it is in flight";
   end;
-  startOperation(c, SWAP, tile[t].request, tile[t].current);
+  startOperation(c, SWAP, tile[t].request, tile[t].current, early);
   channel[c].readOperation.tile := t;
   tile[t].current := tile[t].request;
   undefine tile[t].request;
@@ -247,7 +334,7 @@ var
 begin
   undefine none;
   none.valid := false;
-  startOperation(c, ZERO_WRITE, none, clearRequest);
+  startOperation(c, ZERO_WRITE, none, clearRequest, false);
   undefine clearRequest;
   clearRequest.valid := false;
 end;
@@ -266,7 +353,9 @@ var
   wordWrites: array[WordId] of 0..NUM_CHANNELS;
   operation: Operation;
   word: WordId;
+  readWord: 0..WORDS;
   due: array[ChannelId] of boolean;
+  zeroDue: boolean;
 begin
   -- SRAM ACCESSES
   for s: SramId do
@@ -278,7 +367,14 @@ begin
   for c: ChannelId do
     operation := channel[c].readOperation;
     if operation.valid & operation.newFlow.valid then
-      access[bank(operation.newFlow.flow) + operation.age] := access[bank(operation.newFlow.flow) + operation.age] + 1;
+      if operation.early then
+        readWord := operation.age + 1;
+      else
+        readWord := operation.age;
+      end;
+      if readWord < WORDS then
+        access[bank(operation.newFlow.flow) + readWord] := access[bank(operation.newFlow.flow) + readWord] + 1;
+      end;
     end;
     operation := channel[c].writeOperation;
     if operation.valid & (!operation.late | operation.age > D) then
@@ -317,9 +413,14 @@ begin
 
   -- ADVANCE
   -- When both channels started in one cycle, both would write word j in one cycle on the
-  -- write data path of word number j, so channel 1's write waits a cycle.
+  -- write data path of word number j, so channel 1's write waits a cycle. This holds for
+  -- two swaps and for a zero write beside a swap.
+  zeroDue := false;
   for c: ChannelId do
     due[c] := writeDue(c);
+    if due[c] & channel[c].readOperation.kind = ZERO_WRITE then
+      zeroDue := true;
+    end;
   end;
   for c: ChannelId do
     if channel[c].writeOperation.valid then
@@ -341,8 +442,9 @@ begin
           undefine channel[c].writeOperation.tile;
           undefine channel[c].writeOperation.newFlow;
           undefine channel[c].writeOperation.second;
+          undefine channel[c].writeOperation.early;
           channel[c].writeOperation.age := D;
-          channel[c].writeOperation.late := FAULT != 7
+          channel[c].writeOperation.late := (zeroDue ? FAULT != 9 : FAULT != 7)
             & channel[c].readOperation.second
             & exists d: ChannelId do d != c & due[d] endexists;
         end;
@@ -414,11 +516,16 @@ end;
 
 -- CLOCK
 
--- A zero write starts alone. Both channels start swaps in one cycle unless both read
--- flows of one bank.
+-- Starts happen in any order: a zero write takes any channel that may start, whether or
+-- not a tile waits for it, and a start that may be made can also wait. Both channels
+-- start swaps in one cycle when their reads lie in two banks. When both read one bank,
+-- channel 1 reads early, unless a moved write-back of that bank begins in its first read,
+-- and channel 0's start in the next cycle is then committed. A zero write reads nothing,
+-- so it starts beside a swap on the other channel. The rules for two swaps start tile t
+-- on channel c, which stands for channel 0, and the other tile on the other channel.
 ruleset cancels: Cancels do
   rule "cycle without start"
-    cancelAllowed(cancels)
+    !startCommitted() & cancelAllowed(cancels)
   ==>
   begin
     cycle(cancels);
@@ -426,17 +533,44 @@ ruleset cancels: Cancels do
 
   ruleset t: TileId; c: ChannelId do
     rule "cycle with swap start"
-      cancelAllowed(cancels) & swapCanStart(t, c)
+      swapCanStart(t, c) & !startCommitted() & cancelAllowed(cancels)
     ==>
     begin
-      startSwap(t, c);
+      startSwap(t, c, false);
+      cycle(cancels);
+    end;
+
+    rule "cycle with swap starts on both channels"
+      swapCanStart(t, c) & swapCanStart(otherTile(t), otherChannel(c)) & !readsClash(t, otherTile(t))
+      & !startCommitted() & cancelAllowed(cancels)
+    ==>
+    var
+      d: ChannelId;
+    begin
+      d := otherChannel(c);
+      startSwap(t, c, false);
+      startSwap(otherTile(t), d, false);
+      channel[d].readOperation.second := true;
+      cycle(cancels);
+    end;
+
+    rule "cycle with channel 1's early read"
+      earlyPairCanStart(t, otherTile(t), c, otherChannel(c)) & (FAULT = 8 | !earlyClash(otherTile(t)))
+      & !startCommitted() & cancelAllowed(cancels)
+    ==>
+    var
+      d: ChannelId;
+    begin
+      d := otherChannel(c);
+      startSwap(otherTile(t), d, true);
+      channel[d].readOperation.partner := t;
       cycle(cancels);
     end;
   end;
 
   ruleset c: ChannelId do
     rule "cycle with zero write start"
-      cancelAllowed(cancels) & zeroWriteCanStart(c)
+      zeroWriteCanStart(c) & !startCommitted() & cancelAllowed(cancels)
     ==>
     begin
       startZeroWrite(c);
@@ -444,17 +578,45 @@ ruleset cancels: Cancels do
     end;
   end;
 
-  -- Channel d stands for channel 1
-  ruleset t: TileId; u: TileId; c: ChannelId; d: ChannelId do
-    rule "cycle with swap starts on both channels"
-      t != u & c != d & cancelAllowed(cancels) & swapCanStart(t, c) & swapCanStart(u, d) & !readsClash(t, u)
+  -- With zeroSecond the zero write is channel 1's start, else the swap
+  ruleset t: TileId; c: ChannelId; zeroSecond: boolean do
+    rule "cycle with zero write and swap start"
+      zeroWriteCanStart(c) & swapCanStart(t, otherChannel(c))
+      & !startCommitted() & cancelAllowed(cancels)
     ==>
+    var
+      d: ChannelId;
     begin
-      startSwap(t, c);
-      startSwap(u, d);
-      channel[d].readOperation.second := true;
+      d := otherChannel(c);
+      startZeroWrite(c);
+      startSwap(t, d, false);
+      if zeroSecond then
+        channel[c].readOperation.second := true;
+      else
+        channel[d].readOperation.second := true;
+      end;
       cycle(cancels);
     end;
+  end;
+end;
+
+-- No deadline falls in this cycle, since the only start of the last cycle is the early read.
+ruleset d: ChannelId do
+  rule "cycle with channel 0's start beside an early read"
+    channel[d].readOperation.valid & channel[d].readOperation.early & channel[d].readOperation.age = 0
+  ==>
+  var
+    c: ChannelId;
+    t: TileId;
+  begin
+    c := otherChannel(d);
+    t := channel[d].readOperation.partner;
+    assert readCanStart(t) & channelCanStart(c) "committed start no longer allowed";
+    assert forall e: ChannelId do !deadlineChannel(e) endforall "deadline beside a committed start";
+    startSwap(t, c, false);
+    undefine channel[d].readOperation.partner;
+    channel[d].sinceStart := 0;
+    cycle(0);
   end;
 end;
 
@@ -559,5 +721,39 @@ cover "both write-backs of one start cycle lie in two banks"
       & channel[d].writeOperation.late
       & channel[c].writeOperation.age = channel[d].writeOperation.age
       & bank(channel[c].writeOperation.oldFlow.flow) != bank(channel[d].writeOperation.oldFlow.flow)
+    endexists
+  endexists;
+
+cover "channel 1 reads early beside write-backs in both banks"
+  exists d: ChannelId do
+    channel[d].readOperation.valid & channel[d].readOperation.early
+    & exists c: ChannelId do
+        exists e: ChannelId do
+          c != e
+          & channel[c].writeOperation.valid & channel[e].writeOperation.valid
+          & bank(channel[c].writeOperation.oldFlow.flow) != bank(channel[e].writeOperation.oldFlow.flow)
+        endexists
+      endexists
+  endexists;
+
+cover "channel 1's early read gives way to a moved write-back of its bank"
+  exists t: TileId do
+    exists u: TileId do
+      exists c: ChannelId do
+        exists d: ChannelId do
+          earlyPairCanStart(t, u, c, d) & earlyClash(u)
+        endexists
+      endexists
+    endexists
+  endexists;
+
+cover "a zero write and a swap with a write-back start in one cycle"
+  exists c: ChannelId do
+    exists d: ChannelId do
+      c != d
+      & channel[c].readOperation.valid & channel[c].readOperation.kind = ZERO_WRITE
+      & channel[d].readOperation.valid & channel[d].readOperation.kind = SWAP
+      & channel[d].readOperation.oldFlow.valid
+      & channel[c].readOperation.age = channel[d].readOperation.age
     endexists
   endexists;
