@@ -299,9 +299,10 @@ plan before the early read; the second, of the plan with it.
      - The swap model still allowed one start a cycle over both channels and counted two starts
        in one cycle as a wrong rule; it did not check the shared write data path of a word
        number, which two same-cycle write-backs in two banks would share.
-     - The swap model allows what the RTL starts and checks one write of each word number a
-       cycle (Protocol decisions in the plan give the model's rules and its wrong rules).
-     - ``make model``
+     - The swap model allows what the RTL starts, the early read and its exception among them,
+       and checks one write of each word number a cycle (Protocol decisions in the plan give the
+       model's rules and its wrong rules).
+     - ``make model``, with a wrong rule for each of the new rules
    * - P3
      - low
      - A stream of flow clears, two or more every 8 cycles, gives every channel start to zero
@@ -316,4 +317,26 @@ plan before the early read; the second, of the plan with it.
        only channel t mod 2. The size table in the plan predates the change.
      - The feed section says "its channel"; the size table is taken from the first layout of
        the change.
+     - The plan
+   * - P5
+     - medium
+     - A zero write took channel 0 whenever it was free, ahead of channel 0's tiles, so a tile of
+       channel 0 ready to launch in that cycle waited for the restart rule and stalled 14 cycles
+       while channel 1 was free.
+     - A zero write takes a free channel with no tile ready to launch, channel 0 first, and waits
+       while there is none.
+     - Not covered by a directed run; the ``clears`` run passes with the rule
+   * - P6
+     - low
+     - The exception to the 6-cycle stall was not stated exactly, and the plan's Context swap and
+       Feeds sections still said 6 cycles without it.
+     - The exception is stated as the case that gives it (both channels started at t0-8 with
+       write-backs, and channel 1's moved write-back lies in the bank of both new flows), and the
+       other sections refer to it. It misses the requirements' 6 cycles and is listed as open.
+     - The swap model's cover of the exception (7 states reach it); no bench run reaches it
+   * - P7
+     - low
+     - Two sentences were false with the early read: that a moved write meets no other access,
+       and that a launch's first read comes two cycles after its choice.
+     - Both say what happens with the early read.
      - The plan

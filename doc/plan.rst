@@ -226,8 +226,9 @@ Protocol decisions
 ~~~~~~~~~~~~~~~~~~
 
 The ownership protocol and the swap pipeline were model-checked in Murphi before the dispatcher
-RTL was settled (``make model``; 2 tiles and 2 channels, 3 flows in the ownership model and 4 in
-the swap model). Writing the models fixed these rules, which the RTL follows:
+RTL was settled (``make model``; 2 tiles and 2 channels, 3 flows in the ownership model and 5 in
+the swap model), and the swap model again when the channels came to choose their own launches.
+Writing the models fixed these rules, which the RTL follows:
 
 - A beat or a clear of flow F waits at ingress while any write of F is in flight, a write-back
   or a zero write. A second clear of F therefore waits for the first one's zero write.
@@ -258,12 +259,21 @@ The ownership model is cut down to stay under five minutes: lanes hold one item,
 modulo 2, a swap's read is one step, cancels are left out, configuration writes other than
 enable and disable are left out, and the choice of the oldest tile is left free. The swap model
 leaves out the store's zeroing after reset and per-word data; its read-after-write check stands
-in for a data check. Three of its flows share a bank, the fewest with which a channel's next read
-can meet its own delayed write. It lets any tile use either channel and lets zero writes and
-swaps start in either order, so it allows every start that the RTL makes. Each model was run once
-with each deliberately wrong rule, and each wrong rule gave a counterexample; in the swap model a
-restart 6 or 7 cycles after the channel's previous start, a write that never waits, and two
-starts in one cycle each put two accesses on one SRAM in one cycle.
+in for a data check. It runs both channels cycle by cycle with five flows, three in bank 0 (the
+fewest with which a channel's next read can meet its own delayed write) and two in bank 1. It
+lets the two channels start in one cycle with reads in two banks, or in one bank with channel 1
+reading each word a cycle ahead, and forbids that early read when a moved write-back of that
+bank begins in the same cycle, so that channel 1 starts later; it lets a zero write start beside
+a swap on the other channel, and lets starts come in any order and any start wait, so it allows
+every start that the RTL makes (the zero write's priority over tiles is not modelled). It checks
+one access per SRAM and one write of each word number a cycle, that no flow is read while a
+write of it is in flight, that each flow has one place, and that every request can be served.
+Each model was run once with each deliberately wrong rule, and each wrong rule gave a
+counterexample: in the swap model a restart 6 or 7 cycles after the channel's previous start, a
+write that never waits, two starts in one bank without the early read, and the early read
+without its exception each put two accesses on one SRAM in one cycle, and channel 1's write not
+waiting after a start beside the other channel's (two swaps, or a zero write and a swap) puts two
+writes of one word number in one cycle.
 
 Swap channels and the SRAM rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
