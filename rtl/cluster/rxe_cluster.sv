@@ -93,6 +93,7 @@ module rxe_cluster (
   logic [1:0]          write_wait;
   logic                early_start;
   logic [8:0]          early_read_flow;
+  logic                write_defer;
   logic [1:0]          late_load;
   logic [1:0]          bus_late;
   logic [1:0]          pending_valid;
@@ -113,6 +114,8 @@ module rxe_cluster (
   logic [1:0][7:0]     collect_tile;
   logic [1:0]          collect_active;
   logic [1:0]          hold_load;
+  logic [1:0]          hold_deep;
+  logic [1:0]          defer_load;
   logic [1:0]          write_late;
 
   // Merge
@@ -278,6 +281,7 @@ module rxe_cluster (
     .early_start      (early_start),
     .early_read_flow  (early_read_flow),
     .write_wait       (write_wait),
+    .write_defer      (write_defer),
     .can_start        (can_start),
     .pending_valid    (pending_valid),
     .pending_flow     (pending_flow),
@@ -317,6 +321,7 @@ module rxe_cluster (
       .write_due        (write_due[c]),
       .write_wait       (write_wait[c]),
       .other_write_due  ((c == 1) & write_due[0]),
+      .write_defer      ((c == 1) & write_defer),
       .swap_confirm     (swap_confirm),
       .swap_cancel      (swap_cancel),
       .pending_valid    (pending_valid[c]),
@@ -333,6 +338,8 @@ module rxe_cluster (
       .collect_tile     (collect_tile[c]),
       .collect_active   (collect_active[c]),
       .hold_load        (hold_load[c]),
+      .hold_deep        (hold_deep[c]),
+      .defer_load       (defer_load[c]),
       .write_late       (write_late[c])
     );
   end
@@ -351,6 +358,8 @@ module rxe_cluster (
     .collect_tile   (collect_tile),
     .collect_active (collect_active),
     .hold_load      (hold_load),
+    .defer_load     (defer_load[1]),
+    .hold_deep      (hold_deep[1]),
     .write_late     (write_late),
     .read_bus       (read_bus),
     .ctx_out        (ctx_out)

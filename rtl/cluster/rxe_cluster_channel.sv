@@ -22,6 +22,7 @@ module rxe_cluster_channel #(
   output logic        write_due,        // this channel's write-back is due to begin
   output logic        write_wait,       // the write-back, moved by the write delay, begins next cycle
   input  logic        other_write_due,  // the other channel's write-back is due in the same cycle, to be let first
+  input  logic        write_defer,      // with write_wait: an early read of this bank begins next cycle
 
   // SWAP OUTCOME FROM THE FEEDS
   input  logic [7:0]  swap_confirm,
@@ -46,6 +47,8 @@ module rxe_cluster_channel #(
   output logic [7:0]  collect_tile,   // tile whose old word is collected this cycle
   output logic        collect_active,
   output logic        hold_load,      // the write's word moves to the hold register
+  output logic        hold_deep,      // the hold register takes its word from the second deferral register
+  output logic        defer_load,     // the write's words move along the two deferral registers
   output logic        write_late      // the write takes its words from the hold register
 );
 
@@ -67,7 +70,12 @@ module rxe_cluster_channel #(
   logic        outcome_confirm;
   logic        outcome_cancel;
   logic        write_delay;
+  logic        write_continues;
+  logic [8:0]  writing_next;
   logic        write_begin;
+  logic        write_leave;
+  logic        defer_now;
+  logic [3:0]  defer_count;
 
   // START SPACING
   // Step 0 is the cycle of the first read; the next start may come at step 8,
@@ -185,11 +193,40 @@ module rxe_cluster_channel #(
   // shared write data path of word number j; other_write_due is wired to
   // channel 1 alone, so channel 0 writes first. In both cases the write waits
   // one cycle: word j is written at step 7+j from the hold register, and the
-  // write stays pending until it begins.
+  // write stays pending until it begins. A write that is still running waits
+  // in the same way.
   assign write_due = (step == 4'd5) & pending_valid & pending_confirmed;
+  assign write_continues = ((write_select << 1) & WORD_STEP_MASK) != 12'd0;
   assign write_delay = write_due
-                     & ((other_start & other_read & (other_read_bank == pending_flow[0])) | other_write_due);
-  assign write_begin = (write_due & ~write_delay) | write_wait;
+                     & ((other_start & other_read & (other_read_bank == pending_flow[0])) | other_write_due
+                        | write_continues);
+
+  // WRITE DEFERRAL
+  // When the two channels start in one cycle with flows of one bank, eight
+  // cycles after they last started together, channel 1 reads word j of its
+  // new flow at step j-1 of the new start, the cycle of its moved write of
+  // word j. If that write lies in the same bank, the dispatcher defers it
+  // (write_defer with write_wait, two cycles before the new start): the words
+  // pass through the two deferral registers into the hold register, and word
+  // j is written at step 9+j of the old start, at step 1+j of the new one,
+  // when neither channel reads or writes word j. The write leaves pending in
+  // its old cycle and counts as in flight until its last word is written.
+  // The new start's write-back waits behind it under the write delay.
+  assign defer_now = write_wait & write_defer;
+  assign write_leave = (write_due & ~write_delay) | write_wait;
+  assign write_begin = (write_due & ~write_delay) | (write_wait & ~write_defer) | (defer_count == 4'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_count <= 4'd0;
+    end else if (defer_now) begin
+      defer_count <= 4'd1;
+    end else if (defer_count == 4'd8) begin
+      defer_count <= 4'd0;
+    end else if (defer_count != 4'd0) begin
+      defer_count <= defer_count + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,12 +235,14 @@ module rxe_cluster_channel #(
     end else begin
       write_wait <= write_delay;
       if (write_begin) begin
-        write_late <= write_wait;
+        write_late <= write_wait | (defer_count == 4'd2);
       end
     end
   end
 
-  assign hold_load = write_wait | (write_late & writing_valid);
+  assign defer_load = defer_now | (defer_count != 4'd0);
+  assign hold_deep = (defer_count >= 4'd2) & (defer_count <= 4'd7);
+  assign hold_load = write_wait | (write_late & writing_valid) | hold_deep;
 
   // WRITE SEQUENCE
   always_ff @(posedge clk) begin
@@ -211,16 +250,20 @@ module rxe_cluster_channel #(
       write_select <= 12'd0;
       writing_valid <= 1'b0;
     end else if (write_begin) begin
-      write_select <= pending_flow[0] ? FIRST_WORD_ODD : FIRST_WORD_EVEN;
+      write_select <= writing_next[0] ? FIRST_WORD_ODD : FIRST_WORD_EVEN;
       writing_valid <= 1'b1;
     end else begin
       write_select <= (write_select << 1) & WORD_STEP_MASK;
-      writing_valid <= ((write_select << 1) & WORD_STEP_MASK) != 12'd0;
+      writing_valid <= write_continues | defer_now | (defer_count == 4'd1);
     end
   end
 
+  // The write's flow and address are taken when it leaves pending, and kept
+  // until the next write leaves pending, after this one's last word.
+  assign writing_next = write_leave ? pending_flow : writing_flow;
+
   always_ff @(posedge clk) begin
-    if (step == 4'd5 && pending_valid) begin
+    if (write_leave) begin
       write_address <= pending_flow[8:1];
       writing_flow <= pending_flow;
     end

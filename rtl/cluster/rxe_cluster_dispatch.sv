@@ -52,6 +52,7 @@ module rxe_cluster_dispatch (
   output logic              early_start,     // channel 1's launch chosen now reads from its commit cycle
   output logic [8:0]        early_read_flow,
   input  logic [1:0]        write_wait,      // a channel's write-back, moved by the write delay, begins next cycle
+  output logic              write_defer,     // channel 1's moved write-back waits for its early read
   input  logic [1:0]        can_start,
   input  logic [1:0]        pending_valid,
   input  logic [1:0][8:0]   pending_flow,
@@ -355,7 +356,10 @@ module rxe_cluster_dispatch (
   // channel 1 reads each word a cycle ahead, from its commit cycle, so that
   // the two channels read different SRAMs in each cycle. That early read would
   // meet a write-back of that bank whose first word the write delay moved to
-  // the commit cycle; then channel 1's launch waits a cycle. A zero write for
+  // the commit cycle; then that write is deferred two more cycles. Only
+  // channel 1's write can be so moved: channel 0's write waits only for a
+  // start of channel 1 six cycles after its own, and channel 1 may not start
+  // again in that cycle (asserted below). A zero write for
   // a flow clear takes a free channel with no tile ready to launch, channel 0
   // first, and waits while there is none; it reads nothing, so the other
   // channel may start a tile's swap beside it.
@@ -404,11 +408,11 @@ module rxe_cluster_dispatch (
   end
 
   assign bank_clash = pick_read[0] & pick_read[1] & (pick_next_flow[0][0] == pick_next_flow[1][0]);
-  assign early_clash = (write_wait[0] & (pending_flow[0][0] == pick_next_flow[1][0]))
-                     | (write_wait[1] & (pending_flow[1][0] == pick_next_flow[1][0]));
+  assign early_clash = write_wait[1] & (pending_flow[1][0] == pick_next_flow[1][0]);
   assign channel_pick[0] = first_pick[0];
-  assign channel_pick[1] = (bank_clash & early_clash) ? 8'd0 : first_pick[1];
-  assign early_start = bank_clash & ~early_clash;
+  assign channel_pick[1] = first_pick[1];
+  assign early_start = bank_clash;
+  assign write_defer = bank_clash & early_clash;
   assign early_read_flow = pick_next_flow[1];
   assign pick = channel_pick[0] | channel_pick[1];
 
@@ -710,6 +714,8 @@ module rxe_cluster_dispatch (
         assert (!(send_tile[t] && !enabled[t] && !disabling[t]));
         assert (!(send_tile[t] && !lane_hit[t][send_lane] && !assign_tile[t]));
       end
+      // channel 0's write never waits for an early read, which only channel 1's write may meet
+      assert (!(bank_clash && write_wait[0]));
     end
   end
 

@@ -17,6 +17,8 @@ module rxe_cluster_swap_bus (
   input  logic [1:0][7:0]    collect_tile,
   input  logic [1:0]         collect_active,
   input  logic [1:0]         hold_load,
+  input  logic               defer_load,     // channel 1's, which alone defers a write
+  input  logic               hold_deep,
   input  logic [1:0]         write_late,
 
   // TILES
@@ -41,6 +43,9 @@ module rxe_cluster_swap_bus (
   logic [1:0]             hold_clk;
   logic [1:0][127:0]      collected;
   logic [1:0][127:0]      held;
+  logic                   defer_clk;
+  logic [127:0]           defer_first;
+  logic [127:0]           defer_second;
 
   // READ CAPTURE
   // The macro drives unknown data after a cycle without a read, so its output is
@@ -117,7 +122,9 @@ module rxe_cluster_swap_bus (
   // WRITE COLLECTION
   // Channel c collects the old words of tiles c, c+2, c+4 and c+6. The word
   // collected in cycle T-1 is written in T, or, when the channel's write waits a
-  // cycle, moved to the hold register at the end of T and written in T+1.
+  // cycle, moved to the hold register at the end of T and written in T+1. A
+  // write that channel 1 defers passes through its two deferral registers
+  // first and is written in T+3.
   for (genvar t = 0; t < 8; t++) begin : g_old
     assign old_word[t] = ctx_out[t] & {128{collect_tile[t % 2][t]}};
   end
@@ -154,11 +161,24 @@ module rxe_cluster_swap_bus (
     logic [127:0] hold;
 
     always_ff @(posedge hold_clk[c]) begin
-      hold <= word;
+      hold <= (c == 1 && hold_deep) ? defer_second : word;
     end
 
     assign held[c] = hold;
     assign write_word[c] = write_late[c] ? held[c] : collected[c];
+  end
+
+  // DEFERRAL REGISTERS
+  rxe_clkgate u_defer_gate (
+    .clk         (clk),
+    .enable      (defer_load),
+    .test_enable (scan_en),
+    .gated_clk   (defer_clk)
+  );
+
+  always_ff @(posedge defer_clk) begin
+    defer_first <= collected[1];
+    defer_second <= defer_first;
   end
 
 endmodule

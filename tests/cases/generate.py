@@ -1431,8 +1431,68 @@ def same_cycle_trials(run, rules, table, tiles, bank_sets):
     run.wait()
 
 
+def pairs():
+    # TWO PAIRS OF SWITCHES DUE IN ONE CYCLE, EIGHT CYCLES APART
+    # Tiles 0 and 4 swap on channel 0, tiles 1 and 5 on channel 1. One state accepts on 'F' from any
+    # offset, so each 'F' gives one report. From idle tiles, flows A, B, C and D of 32, 26, 25 and 16
+    # bytes go to tiles 0, 1, 4 and 5, flows E and G of one beat to the next lanes of tiles 0 and 1,
+    # whose last bytes are due in one cycle, and flows H and K of one beat to the next lanes of tiles
+    # 5 and 4, whose last bytes are due in one cycle 8 cycles later. So both channels start in one
+    # cycle with the write-backs of A and B, and both start again 8 cycles later with the reads of H
+    # and K and the write-backs of D and C. H and K lie in the bank of B, whose write-back, on
+    # channel 1, waits for channel 0's on the write data path. Each switch stalls its tile 6 cycles,
+    # so the next flow of a tile reports its old flow's length + 6 + 1 + the new flow's offset of 'F'
+    # cycles after the old flow's 'F': 32 + 7 for A, 26 + 7 + 3 for B, 25 + 7 + 3 for C and 16 + 7
+    # for D. The first trial has flows 10, 20, 30, 40, 11, 21, 50 and 60; the others draw the banks
+    # of A, C, D, E and G at random and put H and K in B's bank.
+    run = Run("pairs", 13)
+    rng = run.random
+    table = ClassTable()
+    table.state_class(1, b"F")
+    rules = RuleImage()
+    rules.state(NUM_STATES - 1, 1, start_any=True, accepting=True)
+    run.ready(100)
+    tiles = 0x33
+    run.configure(rules, table, tiles=tiles)
+    run.wait()
+    run.disable(tiles)
+    run.wait()
+    for trial in range(24):
+        if trial == 0:
+            a, b, c, d, e, g, h, k = 10, 20, 30, 40, 11, 21, 50, 60
+        else:
+            banks = [rng.randrange(2) for _ in range(6)]
+            banks += [banks[1], banks[1]]
+            flows = []
+            for bank in banks:
+                flows.append(rng.choice([f for f in range(NUM_FLOWS) if f % 2 == bank and f not in flows]))
+            a, b, c, d, e, g, h, k = flows
+        run.enable(tiles)
+        run.wait()
+        run.send(a, b"F" + b"z" * 31)
+        run.idle(2)
+        run.send(b, b"F" + b"z" * 25)
+        run.idle(5)
+        run.send(c, b"F" + b"z" * 24)
+        run.idle(5)
+        run.send(d, b"F" + b"z" * 15)
+        run.send(e, b"F" + b"z" * 7)
+        run.send(g, b"zzzF" + b"z" * 4)
+        run.send(h, b"F" + b"z" * 7)
+        run.send(k, b"zzzF" + b"z" * 4)
+        run.wait()
+        run.spacing(a, 39)
+        run.spacing(b, 36)
+        run.spacing(c, 35)
+        run.spacing(d, 23)
+        run.disable(tiles)
+        run.wait()
+    run.enable(ALL_TILES)
+    run.write()
+
+
 RUNS = [workload, counters, switches, clears, configuration, disabled, backpressure, reset,
-        next_lane, mixed, channels]
+        next_lane, mixed, channels, pairs]
 
 if __name__ == "__main__":
     for make in RUNS + [states224]:
