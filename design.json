@@ -64,7 +64,6 @@
       "+test=nextlane +verilator+rand+reset+1",
       "+test=random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=channels +verilator+rand+reset+1",
-      "+test=pairs +verilator+rand+reset+1",
       "+test=reset +test_mode_release"
     ]
   },

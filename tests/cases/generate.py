@@ -1401,6 +1401,7 @@ def channels():
         run.idle(20)
     run.disable(0x80)
     run.wait()
+    pair_trials(run)
     run.enable(ALL_TILES)
     run.write()
 
@@ -1431,38 +1432,30 @@ def same_cycle_trials(run, rules, table, tiles, bank_sets):
     run.wait()
 
 
-def pairs():
+def pair_trials(run):
     # TWO PAIRS OF SWITCHES DUE IN ONE CYCLE, EIGHT CYCLES APART
-    # Tiles 0 and 4 swap on channel 0, tiles 1 and 5 on channel 1. One state accepts on 'F' from any
-    # offset, so each 'F' gives one report. From idle tiles, flows A, B, C and D of 32, 26, 25 and 16
-    # bytes go to tiles 0, 1, 4 and 5, flows E and G of one beat to the next lanes of tiles 0 and 1,
-    # whose last bytes are due in one cycle, and flows H and K of one beat to the next lanes of tiles
-    # 5 and 4, whose last bytes are due in one cycle 8 cycles later. So both channels start in one
-    # cycle with the write-backs of A and B, and both start again 8 cycles later with the reads of H
-    # and K and the write-backs of D and C. H and K lie in the bank of B, whose write-back, on
-    # channel 1, waits for channel 0's on the write data path. Each switch stalls its tile 6 cycles,
-    # so the next flow of a tile reports its old flow's length + 6 + 1 + the new flow's offset of 'F'
+    # The channels case's rules: each 'F' gives one report. Tiles 0 and 4 swap on channel 0, tiles 1
+    # and 5 on channel 1; each trial enables the four with no flow. Flows A and B of 32 and 26 bytes
+    # go to idle tiles of the two channels, and flows C and D of 25 and 16 bytes to the other two
+    # (which tile takes which flow depends on the tiles' history). Flows E and G of one beat go to
+    # the next lanes of A's and B's tiles, whose last bytes are due in one cycle, and flows H and K
+    # of one beat to the next lanes of D's and C's tiles, whose last bytes are due in one cycle 8
+    # cycles later. So both channels start in one cycle with the write-backs of A and B, and both
+    # start again 8 cycles later with the reads of H and K and the write-backs of C and D. A, B, H
+    # and K lie in one bank, so H and K lie in the bank of channel 1's write-back of A or B, which
+    # waits a cycle for channel 0's on the write data path. Each switch stalls its tile 6 cycles, so
+    # the next flow of a tile reports its old flow's length + 6 + 1 + the new flow's offset of 'F'
     # cycles after the old flow's 'F': 32 + 7 for A, 26 + 7 + 3 for B, 25 + 7 + 3 for C and 16 + 7
-    # for D. The first trial has flows 10, 20, 30, 40, 11, 21, 50 and 60; the others draw the banks
-    # of A, C, D, E and G at random and put H and K in B's bank.
-    run = Run("pairs", 13)
+    # for D. The first trial has flows 10, 20, 30, 40, 11, 21, 50 and 60; the others draw the bank
+    # of A, B, H and K and those of C, D, E and G at random.
     rng = run.random
-    table = ClassTable()
-    table.state_class(1, b"F")
-    rules = RuleImage()
-    rules.state(NUM_STATES - 1, 1, start_any=True, accepting=True)
-    run.ready(100)
     tiles = 0x33
-    run.configure(rules, table, tiles=tiles)
-    run.wait()
-    run.disable(tiles)
-    run.wait()
     for trial in range(24):
         if trial == 0:
             a, b, c, d, e, g, h, k = 10, 20, 30, 40, 11, 21, 50, 60
         else:
-            banks = [rng.randrange(2) for _ in range(6)]
-            banks += [banks[1], banks[1]]
+            shared = rng.randrange(2)
+            banks = [shared, shared] + [rng.randrange(2) for _ in range(4)] + [shared, shared]
             flows = []
             for bank in banks:
                 flows.append(rng.choice([f for f in range(NUM_FLOWS) if f % 2 == bank and f not in flows]))
@@ -1487,12 +1480,10 @@ def pairs():
         run.spacing(d, 23)
         run.disable(tiles)
         run.wait()
-    run.enable(ALL_TILES)
-    run.write()
 
 
 RUNS = [workload, counters, switches, clears, configuration, disabled, backpressure, reset,
-        next_lane, mixed, channels, pairs]
+        next_lane, mixed, channels]
 
 if __name__ == "__main__":
     for make in RUNS + [states224]:
