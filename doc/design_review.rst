@@ -330,13 +330,23 @@ plan before the early read; the second, of the plan with it.
      - low
      - The exception to the 6-cycle stall was not stated exactly, and the plan's Context swap and
        Feeds sections still said 6 cycles without it.
-     - The exception is stated as the case that gives it (both channels started at t0-8 with
-       write-backs, and channel 1's moved write-back lies in the bank of both new flows), and the
-       other sections refer to it. It misses the requirements' 6 cycles and is listed as open.
-     - The swap model's cover of the exception (7 states reach it); no bench run reaches it
+     - The case was stated as the one that gives it (both channels started at t0-8 with
+       write-backs, and channel 1's moved write-back lies in the bank of both new flows). P8
+       removes it.
+     - See P8
    * - P7
      - low
      - Two sentences were false with the early read: that a moved write meets no other access,
        and that a launch's first read comes two cycles after its choice.
      - Both say what happens with the early read.
      - The plan
+   * - P8
+     - medium
+     - In the case of P6 the dispatcher held channel 1's launch a cycle, so its tile stalled 7
+       cycles with its channel free, against the requirements' 6.
+     - The launch goes ahead with its early read, and channel 1's moved write-back of that bank
+       is deferred two more cycles through two deferral registers, so word j is written at
+       t0+1+j, where no other access of word j falls (the plan's Swap channels section).
+     - ``channels`` run: 24 trials of two switch pairs due 8 cycles apart (each misses by a
+       cycle on channel 1's second switch without the deferral); the swap model, with a wrong
+       rule that leaves the write undeferred

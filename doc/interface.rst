@@ -204,10 +204,7 @@ Throughput
 
 Each tile matches one byte a cycle. A flow switch stalls its tile 6 cycles when its swap channel
 is free, that is when the channel's previous start is 8 cycles or more before the switch's
-start, whatever the other channel is doing, with one exception: when tiles on the two channels
-are due to switch in one cycle, both new flows lie in one bank (their slots have the same lowest
-bit), and a write-back into that bank started 8 cycles before the switches and was moved a cycle
-by the write delay (below), the tile on channel 1 starts a cycle later and stalls 7 cycles.
+start, whatever the other channel is doing.
 The peak workload (every byte a body byte of all 12 counters, flows switching every 64
 bytes, 8 interleaved flows drawn from 512 slots; the eight flows send full beats in a fixed round,
 one beat each, and each is replaced by a flow of a new slot after its 64th byte, at a different
@@ -242,8 +239,7 @@ Two reports in one cycle at the merge           Round robin over 8 tile slots an
 Switches due in one cycle on both channels      Both start in that cycle, and channel 1's
                                                 write-back waits one cycle; if both new flows
                                                 lie in one bank, channel 1 reads its flow a
-                                                cycle ahead; the exception under Throughput
-                                                starts channel 1's swap a cycle later
+                                                cycle ahead
 Zero write and other channel's switch due       Both start in that cycle; channel 1's write
                                                 waits one cycle
 Switches due in one cycle on one channel        One starts (round robin over the channel's

@@ -187,7 +187,7 @@ Context swap
 ~~~~~~~~~~~~
 
 A swap moves six 128-bit words in and six out in consecutive cycles. The tile takes no byte
-during it, so a switch costs 6 update cycles (7 in the one exception under Swap channels). The offset, flow slot and flags are part of the
+during it, so a switch costs 6 update cycles. The offset, flow slot and flags are part of the
 context. The exact cycle timing is in the interface specification.
 
 Cluster
@@ -262,16 +262,18 @@ leaves out the store's zeroing after reset and per-word data; its read-after-wri
 in for a data check. It runs both channels cycle by cycle with five flows, three in bank 0 (the
 fewest with which a channel's next read can meet its own delayed write) and two in bank 1. It
 lets the two channels start in one cycle with reads in two banks, or in one bank with channel 1
-reading each word a cycle ahead, and forbids that early read when a moved write-back of that
-bank begins in the same cycle, so that channel 1 starts later; it lets a zero write start beside
-a swap on the other channel, and lets starts come in any order and any start wait, so it allows
-every start that the RTL makes (the zero write's priority over tiles is not modelled). It checks
+reading each word a cycle ahead; when a moved write-back of that bank begins in the early read's
+first cycle, it defers that write two more cycles, keeps it in flight until its last word, and
+makes the channel's next write-back wait behind it. It lets a zero write start beside a swap on
+the other channel, and lets starts come in any order and any start wait, so it allows every
+start that the RTL makes (the zero write's priority over tiles is not modelled). It checks
 one access per SRAM and one write of each word number a cycle, that no flow is read while a
 write of it is in flight, that each flow has one place, and that every request can be served.
 Each model was run once with each deliberately wrong rule, and each wrong rule gave a
 counterexample: in the swap model a restart 6 or 7 cycles after the channel's previous start, a
-write that never waits, two starts in one bank without the early read, and the early read
-without its exception each put two accesses on one SRAM in one cycle, and channel 1's write not
+write that never waits, two starts in one bank without the early read, and a moved write that
+the early read meets and that is not deferred each put two accesses on one SRAM in one cycle,
+and channel 1's write not
 waiting after a start beside the other channel's (two swaps, or a zero write and a swap) puts two
 writes of one word number in one cycle.
 
@@ -299,23 +301,29 @@ in different SRAMs. A channel restarts 8 cycles after its previous start at the 
 never starts exactly D cycles after its own previous start, nor 7 cycles after it, where its
 read of word j would meet its own delayed write of word j (below). A switch whose channel is free
 therefore starts in the cycle in which its feed is ready, whatever the other channel is doing,
-and stalls its tile 6 cycles. The one exception: both channels also started at t0-8, both with
-write-backs, so channel 1's write-back waits a cycle (below) and writes word j at t0-1+j; if that
-flow lies in the bank of both new flows, channel 1's early read of word j would meet it in one
-SRAM, so channel 1 starts a cycle later and stalls its tile 7 cycles. The dispatcher sees that
-write's wait at the choice, in t0-2. This misses the requirements' 6 cycles.
+and stalls its tile 6 cycles.
 
-Two accesses in one cycle touch one word number in three cases: the early read against a moved
-write of channel 1 (the exception above), and the two below. When a channel starts a read
-exactly D cycles after the other channel's start, its read of word j falls in the cycle of the
-other channel's write of word j; if the two flows lie in one bank they meet in one SRAM, so the
-earlier channel's write waits one cycle (the write delay) and takes its words from its hold
-register: word j is written at t0+D+1+j. When both channels started in one cycle, both would
-write word j at t0+D+j on the shared write data path of word number j, so channel 1's write
-waits one cycle in the same way. The reads and the switches' stalls are unchanged. The moved
-write meets no other access but that early read, since the other channel's reads or writes are
-one word ahead of it and neither channel starts again before t0+8, and it stays pending for the
-ownership rules until it begins. The store's zero writes for flow clears take a channel that may
+Two accesses in one cycle touch one word number in three cases, and in each a write moves. When
+a channel starts a read exactly D cycles after the other channel's start, its read of word j
+falls in the cycle of the other channel's write of word j; if the two flows lie in one bank they
+meet in one SRAM, so the earlier channel's write waits one cycle (the write delay) and takes its
+words from its hold register: word j is written at t0+D+1+j. When both channels started in one
+cycle, both would write word j at t0+D+j on the shared write data path of word number j, so
+channel 1's write waits one cycle in the same way. The reads and the switches' stalls are
+unchanged, and the moved write stays pending for the ownership rules until it begins. The moved
+write meets no other access but one, since the other channel's reads or writes are one word
+ahead of it and neither channel starts again before t0+8: when both channels started in one
+cycle, both with write-backs, and both start again 8 cycles later, at t0, with reads of the bank
+of channel 1's moved write-back, channel 1's early read of word j at t0-1+j falls in that
+write's cycle and SRAM. The dispatcher sees the write's wait at the choice, in t0-2, and defers
+the write two more cycles: its words pass through channel 1's two deferral registers into the
+hold register, and word j is written at t0+1+j, where channel 1's early read and channel 0's
+read are two words and one word ahead of it, and channel 0's write-back of the earlier start is
+three words ahead. The deferred write leaves pending in its old cycle and is in flight until its
+last word is written, at t0+6, and channel 1's next write-back waits behind it under the write
+delay. Channel 0's write is never so moved: it waits only for a start of channel 1 D cycles
+after its own, and in the choice two cycles later channel 1 cannot be chosen, since its next
+start is 8 cycles away (an assertion in the dispatcher checks it). The store's zero writes for flow clears take a channel that may
 start and has no tile ready to launch, channel 0 first, and move under the write delay like
 write-backs. An assertion on every
 SRAM checks at most one access a cycle, and one on the write data paths checks at most one write
@@ -367,8 +375,7 @@ Feeds
 
 Each feed has a current lane and a next lane, 4 beats in all, a byte serializer that skips bytes
 with TKEEP 0, the class table and the ``cv_`` output register. It requests a swap ahead of the
-current lane's last byte so that the tile stalls exactly 6 cycles when its channel is free (but
-for the exception under Swap channels): the
+current lane's last byte so that the tile stalls exactly 6 cycles when its channel is free: the
 request goes out in the cycle before the serializer takes the lane's last byte from the pool, so
 that a launch picked in the next cycle reaches the feed as that byte enters C and offers it in
 t0+1, the cycle in which it would be offered without a swap. Each beat slot also keeps a flag that at most one of its bytes is left, written with the byte mask, so

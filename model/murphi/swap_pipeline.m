@@ -6,7 +6,7 @@
 -- bank 1 let two starts in one cycle read both banks while their write-backs also lie in
 -- both banks, where only the shared write data path of a word number can clash. Three
 -- flows in bank 0 let a moved write-back meet two reads of its bank in one start cycle,
--- where channel 1's early read must give way.
+-- where the write is deferred behind channel 1's early read.
 const
   NUM_TILES: 2;
   NUM_FLOWS: 5;
@@ -16,7 +16,7 @@ const
   D: 6;                    -- cycles from the read of word j to the write of word j
   RESTART: 8;              -- cycles from a channel's start to its next start, at least
   NUM_SRAMS: 12;
-  LAST_AGE: D + WORDS;     -- age of the last word of a write that waits a cycle
+  LAST_AGE: D + WORDS + 2; -- age of the last word of a deferred write
   EARLY_AGE: -1;           -- age of the first read of a start that reads a cycle ahead
 
   -- Deliberately wrong rules, to show that the checks catch them:
@@ -28,7 +28,7 @@ const
   --   5 both channels may start in one cycle with reads in one bank, neither reading early
   --   6 a channel may start D+1 cycles after its own previous start
   --   7 channel 1's write does not wait when two swaps started in one cycle
-  --   8 channel 1 reads early even when a moved write-back of its bank begins in that cycle
+  --   8 a moved write-back that meets channel 1's early read in its bank is not deferred
   --   9 channel 1's write does not wait when a zero write and a swap started in one cycle
   FAULT: 0;
 
@@ -54,10 +54,11 @@ type
   OperationKind: enum { SWAP, ZERO_WRITE };
 
   -- A swap reads word j of its new flow at age j and writes word j of its old flow at age
-  -- D+j, or at D+1+j when its write waits a cycle. A swap into an empty tile writes nothing,
-  -- and a disable's swap-out reads nothing. A zero write takes a channel like a swap-out.
-  -- An early read starts at age -1 and reads word j at age j-1. Its words wait a cycle in
-  -- the late register, so the tile, the deadline and the write-back keep their ages.
+  -- D+j, at D+1+j when its write waits a cycle, or at D+3+j when that write is also
+  -- deferred. A swap into an empty tile writes nothing, and a disable's swap-out reads
+  -- nothing. A zero write takes a channel like a swap-out. An early read starts at age -1
+  -- and reads word j at age j-1. Its words wait a cycle in the late register, so the tile,
+  -- the deadline and the write-back keep their ages.
   Operation: record
     valid: boolean;
     kind: OperationKind;
@@ -66,6 +67,7 @@ type
     newFlow: OptionalFlow;
     oldFlow: OptionalFlow;
     late: boolean;               -- the write waits a cycle
+    deferred: boolean;           -- the write waits two more cycles behind an early read
     written: WordCount;
     second: boolean;             -- channel 1's start in a cycle in which both channels started
     early: boolean;              -- reads a cycle ahead of its start
@@ -211,14 +213,18 @@ begin
     & bank(tile[t].request.flow) = bank(tile[u].request.flow);
 end;
 
--- The early read would meet a moved write-back of its bank in the SRAM of each word,
--- so channel 1's start waits a cycle instead.
-function earlyClash(u: TileId): boolean;
+-- The early read of tile u on channel e would meet the channel's moved write-back of
+-- its bank in the SRAM of each word, so that write is deferred.
+function earlyClash(u: TileId; e: ChannelId): boolean;
 begin
-  return exists e: ChannelId do
-    movedWriteBegins(e)
-    & bank(channel[e].writeOperation.oldFlow.flow) = bank(tile[u].request.flow)
-  endexists;
+  return movedWriteBegins(e)
+    & bank(channel[e].writeOperation.oldFlow.flow) = bank(tile[u].request.flow);
+end;
+
+-- Word 0 is written at age D, one age later for each cycle that the write waits
+function writeDelay(operation: Operation): 0..3;
+begin
+  return (operation.late ? 1 : 0) + (operation.deferred ? 2 : 0);
 end;
 
 -- Channel 1 read early in the last cycle, and channel 0's start is due in this one.
@@ -353,7 +359,7 @@ var
   wordWrites: array[WordId] of 0..NUM_CHANNELS;
   operation: Operation;
   word: WordId;
-  readWord: 0..WORDS;
+  readWord: 0..D+1;
   due: array[ChannelId] of boolean;
   zeroDue: boolean;
 begin
@@ -377,12 +383,8 @@ begin
       end;
     end;
     operation := channel[c].writeOperation;
-    if operation.valid & (!operation.late | operation.age > D) then
-      if operation.late then
-        word := operation.age - D - 1;
-      else
-        word := operation.age - D;
-      end;
+    if operation.valid & operation.age >= D + writeDelay(operation) then
+      word := operation.age - D - writeDelay(operation);
       access[bank(operation.oldFlow.flow) + word] := access[bank(operation.oldFlow.flow) + word] + 1;
       wordWrites[word] := wordWrites[word] + 1;
       channel[c].writeOperation.written := channel[c].writeOperation.written + 1;
@@ -432,23 +434,33 @@ begin
       end;
     end;
     if channel[c].readOperation.valid then
-      if channel[c].readOperation.age = D - 1 then
-        -- A swap into an empty tile has nothing to write
-        if channel[c].readOperation.oldFlow.valid then
-          assert !channel[c].writeOperation.valid "write bus busy";
-          channel[c].writeOperation := channel[c].readOperation;
-          -- From its last read on, a zero write is handled like a swap-out, so its kind is dropped.
-          undefine channel[c].writeOperation.kind;
-          undefine channel[c].writeOperation.tile;
-          undefine channel[c].writeOperation.newFlow;
-          undefine channel[c].writeOperation.second;
-          undefine channel[c].writeOperation.early;
-          channel[c].writeOperation.age := D;
-          channel[c].writeOperation.late := (zeroDue ? FAULT != 9 : FAULT != 7)
-            & channel[c].readOperation.second
-            & exists d: ChannelId do d != c & due[d] endexists;
+      if channel[c].readOperation.age >= D - 1 then
+        if channel[c].readOperation.oldFlow.valid & channel[c].writeOperation.valid then
+          -- The channel's deferred write still runs, so this write-back waits a cycle
+          -- behind it and is written from age D+1.
+          assert channel[c].readOperation.age = D - 1 "write bus busy";
+          channel[c].readOperation.age := D;
+          undefine channel[c].readOperation.newFlow;
+          channel[c].readOperation.newFlow.valid := false;
+        else
+          -- A swap into an empty tile has nothing to write
+          if channel[c].readOperation.oldFlow.valid then
+            channel[c].writeOperation := channel[c].readOperation;
+            -- From its last read on, a zero write is handled like a swap-out, so its kind is dropped.
+            undefine channel[c].writeOperation.kind;
+            undefine channel[c].writeOperation.tile;
+            undefine channel[c].writeOperation.newFlow;
+            undefine channel[c].writeOperation.second;
+            undefine channel[c].writeOperation.early;
+            channel[c].writeOperation.age := channel[c].readOperation.age + 1;
+            channel[c].writeOperation.late := channel[c].readOperation.age = D
+              | ((zeroDue ? FAULT != 9 : FAULT != 7)
+                 & channel[c].readOperation.second
+                 & exists d: ChannelId do d != c & due[d] endexists);
+            channel[c].writeOperation.deferred := false;
+          end;
+          clearOperation(channel[c].readOperation);
         end;
-        clearOperation(channel[c].readOperation);
       else
         channel[c].readOperation.age := channel[c].readOperation.age + 1;
         -- Past the deadline the tile no longer matters
@@ -519,10 +531,10 @@ end;
 -- Starts happen in any order: a zero write takes any channel that may start, whether or
 -- not a tile waits for it, and a start that may be made can also wait. Both channels
 -- start swaps in one cycle when their reads lie in two banks. When both read one bank,
--- channel 1 reads early, unless a moved write-back of that bank begins in its first read,
--- and channel 0's start in the next cycle is then committed. A zero write reads nothing,
--- so it starts beside a swap on the other channel. The rules for two swaps start tile t
--- on channel c, which stands for channel 0, and the other tile on the other channel.
+-- channel 1 reads early and channel 0's start in the next cycle is then committed. A
+-- zero write reads nothing, so it starts beside a swap on the other channel. The rules
+-- for two swaps start tile t on channel c, which stands for channel 0, and the other
+-- tile on the other channel.
 ruleset cancels: Cancels do
   rule "cycle without start"
     !startCommitted() & cancelAllowed(cancels)
@@ -554,14 +566,21 @@ ruleset cancels: Cancels do
       cycle(cancels);
     end;
 
+    -- A write-back that the write delay moved into the early read's first cycle can only be
+    -- channel 1's, moved beside channel 0's write eight cycles earlier, so channel c has
+    -- none. When it lies in the bank of the early read it is deferred two more cycles:
+    -- word j is written at t0+1+j, where neither channel reads or writes word j.
     rule "cycle with channel 1's early read"
-      earlyPairCanStart(t, otherTile(t), c, otherChannel(c)) & (FAULT = 8 | !earlyClash(otherTile(t)))
+      earlyPairCanStart(t, otherTile(t), c, otherChannel(c)) & !movedWriteBegins(c)
       & !startCommitted() & cancelAllowed(cancels)
     ==>
     var
       d: ChannelId;
     begin
       d := otherChannel(c);
+      if FAULT != 8 & earlyClash(otherTile(t), d) then
+        channel[d].writeOperation.deferred := true;
+      end;
       startSwap(otherTile(t), d, true);
       channel[d].readOperation.partner := t;
       cycle(cancels);
@@ -736,15 +755,15 @@ cover "channel 1 reads early beside write-backs in both banks"
       endexists
   endexists;
 
-cover "channel 1's early read gives way to a moved write-back of its bank"
-  exists t: TileId do
-    exists u: TileId do
-      exists c: ChannelId do
-        exists d: ChannelId do
-          earlyPairCanStart(t, u, c, d) & earlyClash(u)
-        endexists
-      endexists
-    endexists
+cover "a deferred write writes its first word"
+  exists c: ChannelId do
+    channel[c].writeOperation.valid & channel[c].writeOperation.deferred
+    & channel[c].writeOperation.age = D + 3
+  endexists;
+
+cover "a write-back waits for its channel's deferred write"
+  exists c: ChannelId do
+    channel[c].readOperation.valid & channel[c].readOperation.age = D
   endexists;
 
 cover "a zero write and a swap with a write-back start in one cycle"
