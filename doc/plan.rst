@@ -396,8 +396,11 @@ cluster-sixth-pass). The requirements give about 14,000 instances of its own, an
 estimate was 4,500 flops, 7,500 logic cells and 2,500 buffers. Each swap channel's own SRAM
 paths (capture, write and hold registers, a write data path for each word number and an address
 choice at each SRAM) took it to 25,440 synthesized cells, the swap channels 5,528 and the store
-2,947, and 34,399 placed (run cluster-twentieth-pass). The planned size is now about 25,400
-synthesized cells and 34,400 placed. The tables are counted as the tile's, and a cell
+2,947, and 34,399 placed (run cluster-twentieth-pass). The launch for each channel, the early
+read's late register and the deferral registers then took it to 26,935 synthesized cells with
+6,569 flops (run cluster-twenty-second-pass, which did not reach routing), so the planned size is
+now about 26,900 synthesized cells. The tables below come from an earlier run, whose total
+they give, and were not counted again. The tables are counted as the tile's, and a cell
 that feeds only tile pins goes with the unit that drives it
 (``python3 scripts/cell_census.py rxe_cluster``).
 

@@ -692,3 +692,25 @@ that run. ``runs/signoff.csv`` holds the figures that sign-off recorded from its
      - 0 router markers; input hold repair: 179 delay cells; sign-off: SIGNOFF FAIL, 28 pass, electrical (3 slew pins over 0.32 ns at SS); rtl passes, every register proved
      - 5,871.7 (sign-off; 34,197 cells)
      - seventeenth_pass.rst
+   * - tile-eighteenth-pass
+     - ``make gds views LEVEL=rxe_tile THREADS=10 ECO_LEVELS=rxe_cluster`` at 59777ee (machine replaced, new build folder; no tile ECO, for time); sign-off by hand with the Makefile's command at ``-j 4``
+     - tile, 128
+     - GDS, views, complete sign-off run, model-check
+     - +7.1 (sign-off, func; flow +1.1 after 47 SLVT swaps); -35.9 routed
+     - 0.0
+     - +12.4 (sign-off and flow)
+     - 0 (global route)
+     - 0 router markers; sign-off: SIGNOFF PASS, 27 checks; 6.234 mW; the same final figures as tile-seventeenth-pass
+     - 4,792.7 (sign-off)
+     - eighteenth_pass.rst
+   * - cluster-twenty-second-pass
+     - ``make gds LEVEL=rxe_cluster THREADS=10`` at 59777ee, tile of tile-eighteenth-pass; not finished
+     - cluster, 128
+     - global routing (extra iterations to remove overflow), when the session's time ran out
+     - -21.1 placed; +8.9 after the clock tree
+     - -48.7 placed
+     - -12.0 at FF after the clock tree, before repair
+     - not reached 0 after 39 extra iterations
+     - 26,935 synthesized cells, 6,569 flops
+     - -
+     - eighteenth_pass.rst

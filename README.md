@@ -14,43 +14,51 @@ north (grey logic in blue frames), the class-table SRAMs (orange) under each til
 the feed band, the store row of twelve SRAMs in six pairs along the south with the spine's logic
 between them, and the grid's M7 to M9 straps with the VDD (red) and VSS (blue) bumps.
 
-## Status: the current RTL's cluster layout fails sign-off on one check (electrical: 3 slew pins); sizes over the requirements; no release made
+## Status: the tile signed off on the current RTL; the cluster's layout of the current RTL did not finish; sizes over the requirements; no release made
 
-The latest runs are tile-seventeenth-pass (laid out and signed off at commit a9aa39b) and
-cluster-twenty-first-pass (laid out and signed off at a9c63a9), both from a build folder made
-anew. a9aa39b and a9c63a9 change synthesis so that flop names follow the RTL's registers (no
-widened memory ports, no FSM recoding); the tile's netlist is the same file at both. The record,
-`runs/seventeenth_pass.rst`, says what ran where. Figures in the table come from those runs where
-the row names them; rows that name cluster-twentieth-pass or tile-sixteenth-pass were not measured
-again (`runs/sixteenth_pass.rst`). Sign-off's version is 1.6d.
+The latest runs are tile-eighteenth-pass and cluster-twenty-second-pass, laid out from one build
+folder made anew at commit 59777ee. The tile was signed off there; the cluster's run did not
+finish (below), so the two levels are not signed off from one run. 59777ee
+holds the RTL of 689d016, in which channel 1 defers a moved write-back behind its early read, so
+that every flow switch whose channel is free stalls its tile 6 cycles. The record,
+`runs/eighteenth_pass.rst`, says what ran where. Figures in the table come from those runs where
+the row names them. tile-eighteenth-pass gave the same final figures as tile-seventeenth-pass
+(setup, hold, IR drop, cells, clock skew and slew), so the tile's rows that name
+tile-seventeenth-pass hold for it too; its power on the workload run is 6.234 mW. Rows that name
+a cluster run give the figures of cluster-twenty-first-pass or earlier, layouts of the RTL before
+b60e707. Sign-off's version is 1.6d.
 
-- tile: SIGNOFF PASS, 27 checks pass, at a9aa39b. Setup +7.1 ps at SS, hold +12.4 ps at FF;
-  shift setup +680.1 ps at SS.
-- cluster: SIGNOFF FAIL, 28 checks pass and `electrical` fails: 3 pins over the slew limit at SS
-  (worst `_23309_/C2` 0.3424 ns and `u_merge.g_tile_slot[0].g_narrow.data[7]_reg/SI` 0.3363 ns,
-  against 0.32 ns). The ECO stage, which repairs such slews, was left out of this run for the
-  session's time (`make gds LEVEL=rxe_cluster ECO_LEVELS=rxe_tile`). `rtl` passes: 6,229 of 6,229
-  registers proved equal to the RTL. Setup +5.3 ps at SS, hold +1.6 ps at FF (a thin margin);
-  port registers within 41.0 ps of the mean, 1.0 ps over the plan's 40 ps (sign-off's bound of
-  50 ps is met).
-- the last layout of both levels that passed sign-off is cluster-nineteenth-pass with
-  tile-sixteenth-pass, at e87296e: it holds the RTL before 5841024, whose switch stalls its tile
-  7 cycles in the case that 5841024 mends (`runs/fifteenth_pass.rst`).
-- own checks on cluster-twenty-first-pass: measure, scan-sim, xprop, model-check and gds-trace
-  pass (at a9c63a9); `make ir` and `make flat` were not run on it, and their rows give
-  cluster-twentieth-pass's figures.
+- tile (tile-eighteenth-pass): SIGNOFF PASS, 27 checks, at 59777ee. Setup +7.1 ps at SS, hold
+  +12.4 ps at FF; shift setup +680.1 ps at SS. The tile's ECO stage was left out
+  (`ECO_LEVELS=rxe_cluster`) for the session's time: in tile-seventeenth-pass, whose stages up to
+  routing had the same inputs, its rule rejected it, and the final stage then read the routed
+  database, as here; the final figures are the same. `make model-check` passes at
+  59777ee (4.0 ps at SS, 4.1 ps at TT, 4.2 ps at FF).
+- cluster (cluster-twenty-second-pass, `make gds LEVEL=rxe_cluster THREADS=10` at 59777ee): not
+  finished, not signed off. Synthesis 26,935 cells (6,569 flops); placement -21.1 ps of setup at
+  SS on its estimate; clock tree +8.9 ps of setup at SS and -12.0 ps of hold at FF before the
+  later repairs; global routing was still removing overflow in the spine between the tiles and the
+  store row (extra iteration 39 of 50 after about 90 minutes, against 30 minutes and no
+  overflow in the layout of d171432's RTL that was lost in the previous session) when this
+  session's time ran out. The ECO change d171432 therefore has no run yet.
+- the last cluster layout that finished is cluster-twenty-first-pass (a9c63a9, RTL before
+  b60e707): SIGNOFF FAIL, 28 checks pass and `electrical` fails on 3 slew pins over 0.32 ns at SS.
+  The last layout of both levels that passed sign-off is cluster-nineteenth-pass with
+  tile-sixteenth-pass, at e87296e, which holds the RTL before 5841024.
+- not signed off: the cluster at every commit since e87296e, and so the current RTL's cluster;
+  `make ir`, `make flat`, `make measure`, `make scan-sim` and `make gds-trace` need the cluster's
+  layout and were not run on the current RTL (their rows give the figures of earlier runs).
 
-Items that stay open: the cluster's slew pins above; the requirements' sizes (the tile 17% over
-its about 27,000 instances, the cluster's own logic 2.4 times its about 14,000), both in
-`signoff/pending` as the project's own rows; and two switches due in one cycle, one of which
-stalls its tile 7 cycles (below). No release was made: release 1.0 (git tag `release-1.0`, commit
-ac632e7, record `runs/release_1_0.rst`) remains the last release, and it is not signed off;
-sign-off's `--release` bars were not run on this layout. Earlier runs are listed in
+Items that stay open: the cluster's layout and sign-off of the current RTL (above); the requirements'
+sizes (the tile 17% over its about 27,000 instances, the cluster's own logic 2.4 times its about
+14,000, and 26,935 synthesized cells now), both in `signoff/pending` as the project's own rows. No release was made: release 1.0 (git tag `release-1.0`,
+commit ac632e7, record `runs/release_1_0.rst`) remains the last release, and it is not signed off;
+sign-off's `--release` bars were not run on these layouts. Earlier runs are listed in
 `runs/README.rst`.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (27 checks, at a9aa39b); cluster SIGNOFF FAIL: 28 checks pass, `electrical` fails (3 slew pins over 0.32 ns at SS; the ECO stage was not run; open); `rtl` passes | signoff, tile-seventeenth-pass, cluster-twenty-first-pass |
+| sign-off verdict | SIGNOFF PASS | tile SIGNOFF PASS (27 checks, tile-eighteenth-pass at 59777ee, the current RTL); cluster of the current RTL not signed off (cluster-twenty-second-pass did not finish); last finished cluster layout: SIGNOFF FAIL, 28 checks pass, `electrical` fails (3 slew pins over 0.32 ns at SS), RTL before b60e707 | signoff, tile-eighteenth-pass, cluster-twenty-first-pass |
 | core clock, setup | 1.000 ns, no negative slack in any mode and corner | tile +7.1 ps at SS (`rpt_ready` to `rpt_data[8]`), +106.8 ps at TT, +154.0 ps at FF; cluster +5.3 ps at SS (`u_dispatch.lane_valid[5][1]` to `u_ingress.third_fields[0]`), +130.7 ps at TT, +179.0 ps at FF | signoff, same runs |
 | hold | no negative slack | tile +29.5 ps at SS, +21.5 ps at TT, +12.4 ps at FF; cluster +10.4 ps at SS, +17.5 ps at TT, +1.6 ps at FF (`u_dispatch.wait_count[1][0]` to `u_dispatch.closed[1]`) | same |
 | scan shift clock | 5.000 ns in shift mode, every register timed; `scan_en` within the test protocol's 7.500 ns | every register clocked (tile 5,396); setup tile +680.1 ps at SS (`scan_en` to `g_segment[6]`'s class gate, within the tile's 3,000 ps), cluster +1,899.6 ps at SS; hold as in function | same |
@@ -65,8 +73,8 @@ sign-off's `--release` bars were not run on this layout. Earlier runs are listed
 | scan shift simulation | every chain flushed, no mismatch | 16 chains, 0 mismatches | `make scan-sim`, cluster-twenty-first-pass |
 | four-state reset simulation | no control output unknown after reset | passes: tile and cluster, RTL and final netlists | `make xprop` |
 | tile timing model against the routed tile | within 5 ps | passes: largest difference 4.0 ps at SS, 4.1 ps at TT, 4.2 ps at FF (`ctx_out[8]`) | `make model-check`, tile-seventeenth-pass |
-| flow switch stall | 6 cycles with a swap channel free | 6 cycles: with one tile on each channel and their switches 1 to 19 cycles apart, 96 switches (run `channels`: the next flow of a tile reports 37 cycles after a 30-byte flow and 28 after a 21-byte one; 32 of its 106 checks missed by a cycle before 5841024), and with two tiles on one channel 8 to 12 cycles apart, 10 switches; one-tile rotations of four flows: 32-byte bursts, 152 cycles a rotation (842 bytes per 1,000 cycles); with one accepting byte a rotation, 153 (836); 31-byte bursts on tile 4, 148 (837); one-byte beats, 56 cycles for 32 bytes. Two switches due in one cycle: one stalls 7 (open) | bench `channels` and `switches`, sign-off of cluster-twentieth-pass |
-| stream throughput, peak workload | at least 6,250 bytes per 1,000 cycles | 7,094 (7,066 before 5841024) | bench `workload`, same run |
+| flow switch stall | 6 cycles with a swap channel free | 6 cycles in every check of the bench's runs at 59777ee: run `channels`, with one tile on each channel and their switches 1 to 19 cycles apart, 96 switches, and two tiles on one channel 8 to 12 cycles apart, 10; 48 switches due in one cycle on the two channels (24 trials, new flows in two banks and in one); 24 switches beside a flow clear's zero write, 0 to 23 cycles after the next flow's beat; 24 trials of two switch pairs due in one cycle 8 cycles apart, whose second pair's new flows lie in the bank of channel 1's first write-back (with the RTL of aec13f1 each of the 10 trials that ran before the bench stopped missed by a cycle on channel 1's second switch). Run `switches`: one-tile rotations of four flows, 32-byte bursts, 152 cycles a rotation (842 bytes per 1,000 cycles); with one accepting byte a rotation, 153 (836) | bench `channels` and `switches` (sign-off's bench at 59777ee) |
+| stream throughput, peak workload | at least 6,250 bytes per 1,000 cycles | 7,065 (9,953 cycles) | bench `workload`, sign-off's bench at 59777ee |
 | states from 128 up | 128 to 224 states | the bench at 224 states passes its case (states 215 to 223, counter 11, image of 72 words) | `make bench-states` (CI) |
 | bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels (tile 90% of mutants over all modules and in control logic; cluster 100% over all modules and 90% in control logic) | signoff |
 | gate-level bench | pass from random starts | tile 22 of 22; cluster 24 of 24 (the new run `channels` among them) | signoff |
@@ -77,14 +85,16 @@ sign-off's `--release` bars were not run on this layout. Earlier runs are listed
 | tile aspect, starting utilization | 4.75 to 5.25; 54% | 5.00; 54.03% | `make measure` |
 | channels between tiles | at most 10 um | 4.374 um, all seven | `make measure` |
 | SLVT share of instances | at most 32% at each level | tile 0.03% (10 SLVT cells), cluster 0% | `make measure` |
-| Murphi models, offset-wrap proof | pass | pass (ownership model 888,554 states, swap model 979,646; 9 assertions proved); the swap model's faults 2 (no write delay), 5 (two starts in one cycle) and 6 (a restart after 7 cycles) each fail with two accesses to one SRAM in one cycle | `make model` (run at 9f5ff00), `make formal` (in CI) |
+| Murphi models, offset-wrap proof | pass | pass: ownership model 888,554 states (35 s, run at e08edb3; the model is unchanged since), swap model 1,377,151 states (262 s, run on the model of 59777ee), every cover hit; each of the swap model's nine wrong rules fails, among them a restart 6 or 7 cycles after the channel's own start, a write that never waits, two starts in one bank without the early read, and a moved write that the early read meets and that is not deferred (two accesses to one SRAM in one cycle), and channel 1's write not waiting after two starts in one cycle (two writes of one word number in one cycle); 9 assertions proved in the offset proof | `make model`, `make formal` (in CI) |
 
 What is closed: the specification, interfaces and review table (with the closure findings C1 to
 C6); the full-size RTL at both levels with its bench, reference model, coverage and mutants, and
 the bench at 224 states; the gate-level bench; the protocol models and the offset proof; both
 levels placed on designed floorplans with the planned clock trunks, routed to no router marker,
 with GDS; SIGNOFF PASS at both levels in both modes, shift mode with every register clocked, for
-the layout of e87296e (cluster-nineteenth-pass), and at the tile for the current RTL;
+the layout of e87296e (cluster-nineteenth-pass), and at the tile for the current RTL
+(tile-eighteenth-pass, 59777ee); every flow switch whose swap channel is free stalls its tile 6
+cycles in the bench, the case of two switch pairs due 8 cycles apart included (689d016);
 tile models that time the boundary as flat timing does; flat timing that passes in both modes; the
 project's own checks, each seen to fail on a bad input; the hand-off (`make handoff`, last made
 from release 1.0), the grid plan (`doc/grid.rst`) and the integration notes
@@ -95,20 +105,21 @@ What is open:
 
 - the tile's size: 31,509 placed standard cells against the requirements' about 27,000, 17% over
   (row `tile_placed_instances` in `signoff/pending`); the requirements accept no fewer states;
-- the cluster's layout of the current RTL (cluster-twenty-first-pass, a9c63a9) fails sign-off's
-  `electrical` check: 3 pins over the 0.32 ns slew limit at SS (worst 0.3424 ns). The ECO stage,
-  which repairs slews, was left out of this run for the session's time. The `rtl` check of
-  cluster-twentieth-pass is mended: synthesis now keeps the RTL's register names (a9aa39b, a9c63a9)
-  and `rtl` proves every register;
+- the cluster's layout of the current RTL: cluster-twenty-second-pass (59777ee) did not finish,
+  its global routing still removing overflow in the spine when the session's time ran out; where
+  the new overflow comes from (the 256 deferral flops of 689d016 sit on channel 1's write path
+  in the spine, among the tiles' `ctx_out` nets) was not read. The last finished cluster layout,
+  cluster-twenty-first-pass (a9c63a9, RTL before b60e707), fails sign-off's `electrical` check on
+  3 slew pins at SS; its ECO stage was left out, and the ECO change d171432 has no run;
+- the project's own checks that need the cluster's layout (`make ir`, `make flat`, `make measure`,
+  `make scan-sim`, `make gds-trace`) have no run on the current RTL;
 - the cluster's own size: 34,197 placed standard cells (25,533 synthesized) against the
   requirements' about 14,000 (row `cluster_own_cells` in `signoff/pending`); sign-off's ceiling of
   28,000 synthesized cells is met, which is not the requirement;
-- two switches due in one cycle: the dispatcher chooses one launch a cycle, so one of them starts
-  a cycle later and stalls its tile 7 cycles (the interface specification, Throughput and Requests
-  that meet, states the case). For new flows of one bank the two reads would meet in one SRAM; for
-  flows of different banks two launches a cycle would serve, and were not made;
 - release 1.1: not made, since the current RTL's cluster layout does not pass sign-off;
-- hold at FF: the cluster's is +1.6 ps in sign-off (cluster-twenty-first-pass), a thin margin.
+- hold at FF: the cluster's is +1.6 ps in sign-off (cluster-twenty-first-pass), a thin margin;
+- mutant 107 of the cluster (a constant in `since_start`'s reset in the feed) survives the bench
+  (sign-off's mutants check passes with it, at 59777ee).
 
 Weaknesses that no check judges: the slow view carries the latest clock-to-output only, so the
 cluster's hold at SS through it is optimistic by up to 23.4 ps (16.6 ps at TT), and the fast
@@ -136,8 +147,13 @@ tile control, was reverted by cab562a before any run used it. Commits 2eedb0e (t
 so that the tiles take the cluster's size) and 69c9e94 (the feed's swap request, so that a switch
 stalls its tile 6 cycles) and 6eeb259 (the dispatcher's phase, so that a switch in either parity
 stalls its tile 6 cycles) and 5841024 (the channels' own SRAM paths, so that a switch stalls its
-tile 6 cycles whatever the other channel is doing) change the RTL after the freeze for faults found
-in it, each with a test that failed before it. Any later RTL change needs a reason from a report, a review or a failing
+tile 6 cycles whatever the other channel is doing), b60e707 (a launch for each channel, so that two
+switches due in one cycle on the two channels both start in it), 7763735 (channel 1's early read,
+for two such switches with flows of one bank), 710d291 (a zero write takes a channel with no tile
+ready to launch) and 689d016 (channel 1 defers a moved write-back behind its early read, so that
+the second of two switch pairs due 8 cycles apart stalls 6 cycles) change the RTL after the freeze
+for faults found in it, each with a test that failed before it, except 710d291, which no directed
+run covers (the design review, P5). Any later RTL change needs a reason from a report, a review or a failing
 test, written in its commit message.
 
 ## Layout of the repository
