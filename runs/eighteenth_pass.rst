@@ -165,4 +165,4 @@ CI
 --
 
 A clean clone of ed0dfc4 ran ``.ci/run`` with an empty HOME: 12 passed, 0 failed, in 25 min
-45 s. CI_FINAL
+45 s. A clean clone of 789a795 did the same: 12 passed, 0 failed, in 33 min 13 s.
